@@ -1,0 +1,48 @@
+# Sign-off configuration of kvu_engine; the limits come from the specification
+include = "signoff/kvu_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/kvu_engine.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvu_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvu_engine_shift.sdc"]
+
+# macros: the kit's views, with our own behavioural models
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+# scan is stitched in the layout
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters its own two-flop reset synchronizer"
