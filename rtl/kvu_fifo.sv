@@ -15,11 +15,13 @@ module kvu_fifo #(
 );
 
   localparam int PTR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(DEPTH);
 
   logic [WIDTH-1:0] words [DEPTH];
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS-1:0] write_ptr;
-  logic [$clog2(DEPTH+1)-1:0] count;
+  logic [COUNT_BITS-1:0] count;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -45,7 +47,7 @@ module kvu_fifo #(
 
   assign pop_data = words[read_ptr];
   assign not_empty = (count != '0);
-  assign full = (count == DEPTH);
-  assign free = DEPTH - count;
+  assign full = (count == FULL_COUNT);
+  assign free = FULL_COUNT - count;
 
 endmodule
