@@ -46,3 +46,11 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters its own two-flop reset synchronizer"
+
+# Scan ports in functional mode: the chains run through functional flops, so the
+# ports keep half a core period on each side to leave no endpoint untimed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
