@@ -262,6 +262,7 @@ module kvu_lookup
     .persist_space     (persist_space),
     .row_available     (row_available),
     .ewl_busy          (ewl_busy),
+    .free_any          (free_any),
     .ar_free           (ar_free),
     .lookups_in_flight (lookups_in_flight),
     .new_in_flight     (new_in_flight),

@@ -20,6 +20,7 @@ module kvu_stage3_arbiter (
   input  logic persist_space,
   input  logic row_available,
   input  logic ewl_busy,
+  input  logic free_any,
   input  logic [3:0] ar_free,
   input  logic [2:0] lookups_in_flight,
   input  logic [2:0] new_in_flight,
@@ -65,10 +66,11 @@ module kvu_stage3_arbiter (
   assign port_taken_reissue = port_taken_commit || grant_reissue;
   assign grant_hold = !port_taken_reissue && hold_request && ar_credit && completion_credit;
   assign port_taken_hold = port_taken_reissue || grant_hold;
-  // While requests wait for an entry, newcomers would only queue behind them, so they are
-  // held back and the waiting ones drain through stage 3 first.
+  // While requests wait for an entry and one is free, newcomers would only queue behind them,
+  // so they are held back and the waiting ones drain through stage 3 first. With every entry
+  // busy they are still admitted into the entry wait list, so that their log writes start.
   assign new_ready = !port_taken_hold && row_available && ar_credit && completion_credit
-      && log_window_ok && !ewl_busy;
+      && log_window_ok && (!ewl_busy || !free_any);
 
   // PUTs inside the lookup, counted by group of 32 log sequence numbers
   // Log status is judged on 8-bit sequence numbers, so a PUT is held back while any PUT
