@@ -28,3 +28,6 @@ build/synth/kvu_engine.v: build/synth/synth.md5
 
 .PHONY: synth
 synth: build/synth/kvu_engine.v
+
+# Equivalence
+include tools/equiv.mk
