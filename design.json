@@ -68,7 +68,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=collide",
+      "+test=race",
+      "+test=deadlock",
+      "+test=order",
+      "+test=malformed",
+      "+test=resets",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=latency",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",
