@@ -36,16 +36,41 @@ $(eval $(call flow_stage,scan,flow/scan.tcl,$(FLOW_BUILD)/pdn.odb))
 $(eval $(call flow_stage,stitch,flow/stitch.tcl,$(FLOW_BUILD)/scan.odb))
 $(eval $(call flow_stage,place,flow/place.tcl,$(FLOW_BUILD)/stitch.odb constraints/kvu_engine_func.sdc))
 
+CONSTRAINTS = constraints/kvu_engine_func.sdc constraints/kvu_engine_shift.sdc
+$(eval $(call flow_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/place.odb flow/scenes.tcl $(CONSTRAINTS)))
+$(eval $(call flow_stage,route,flow/route.tcl,$(FLOW_BUILD)/cts.odb flow/scenes.tcl $(CONSTRAINTS)))
+$(eval $(call flow_stage,final,flow/finish.tcl,$(FLOW_BUILD)/route.odb flow/scenes.tcl $(CONSTRAINTS)))
+
+# Detailed routing takes 8 threads
+$(FLOW_BUILD)/route.odb: THREADS = 8
+
 $(FLOW_BUILD)/floorplan.def: $(FLOW_BUILD)/floorplan.odb ;
 $(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/pdn.odb ;
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb ;
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb ;
+
+# GDS
+KLAYOUT ?= klayout
+
+$(FLOW_BUILD)/gds.md5: $(FLOW_BUILD)/final.def kvu_always
+	$(call content_stamp,$@,flow/merge_gds.py $(FLOW_BUILD)/final.def)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.md5
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
+
+.PHONY: gds
+gds: $(FLOW_BUILD)/final.gds
 
 # Picture
 $(FLOW_BUILD)/kvu_engine.png: $(FLOW_BUILD)/place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 || (tail -20 $(FLOW_BUILD)/image.log; exit 1)
 
-.PHONY: image
+$(FLOW_BUILD)/kvu_engine_routed.png: $(FLOW_BUILD)/final.def flow/image.tcl
+	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image_routed.log 2>&1 || (tail -20 $(FLOW_BUILD)/image_routed.log; exit 1)
+
+.PHONY: image finish
 image: $(FLOW_BUILD)/kvu_engine.png
+finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/kvu_engine_routed.png
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 .PHONY: check-floorplan
