@@ -1,0 +1,68 @@
+# kvu_engine: simulation, model check, synthesis, layout stages and checks
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/murphi/model.mk
+
+BENCH_BUILD = build/bench
+RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: help
+help:
+	@echo "make bench          every testbench run in Verilator"
+	@echo "make model          Murphi models of the ordering rules"
+	@echo "make synth          synthesis at the real clock"
+	@echo "make floorplan pdn scan stitch place   layout stages"
+	@echo "make image          layout picture"
+	@echo "make check-floorplan  floorplan and scan targets"
+	@echo "make early          early sign-off on the placed design"
+	@echo "make equiv          equivalence of the placed netlist with the RTL"
+	@echo "make ci             what continuous integration runs"
+
+# Testbench
+$(BENCH_BUILD)/Vkvu_tb: $(RTL_FILES) $(wildcard tb/*.sv) tb/bench.f rtl/files.f
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module kvu_tb --Mdir $(BENCH_BUILD) -o Vkvu_tb \
+	    -f rtl/files.f sim/cells/ICGx1_ASAP7_75t_R.sv sim/macros/*.sv -f tb/bench.f > $(BENCH_BUILD)/build.log 2>&1 \
+	    || (tail -30 $(BENCH_BUILD)/build.log; exit 1)
+
+.PHONY: bench
+bench: $(BENCH_BUILD)/Vkvu_tb
+	@pass=0; fail=0; \
+	for run in $(RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(BENCH_BUILD)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
+	    timeout 120 $(BENCH_BUILD)/Vkvu_tb $$args +period_ns=1.25 > $$log 2>&1; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then pass=$$((pass+1)); echo "PASS $$run"; \
+	    else fail=$$((fail+1)); echo "FAIL $$run (see $$log)"; fi; \
+	    grep -h "^FIGURE" $$log || true; \
+	done; \
+	echo "bench: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+
+# Continuous integration: each step is run, its verdict printed, and the count closes the log
+CI_STEPS = ci-signoff ci-place ci-floorplan ci-equiv ci-early
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1; then pass=$$((pass+1)); echo "PASS $$step"; \
+	    else fail=$$((fail+1)); echo "FAIL $$step"; tail -25 build/$$step.log; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+ci-signoff:
+	@mkdir -p build
+	$(SIGNOFF) run signoff/kvu_engine.toml --only lock,design,bench,mutants --out build/signoff_ci
+
+ci-place: place
+
+ci-floorplan: check-floorplan
+
+ci-equiv: equiv
+
+ci-early: early
