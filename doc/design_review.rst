@@ -5,19 +5,25 @@ Before any design work the plan was reviewed by three readers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported each fault with a case that fails (R1 to R11). The
 specification that followed was reviewed the same way, which gave S1 to S6.
-The fixes are those that doc/plan.rst and doc/interface.rst now carry. The
-covering tests are runs of the testbench (``+test=NAME``), the Murphi models
-in model/murphi/, and records in runs/.
+The Murphi models of the update protocol then found seven rules that had to
+change (M1 to M7). Each of their counterexamples is written as a request
+sequence in tests/cases/ and replayed by the testbench run ``model``.
+
+The fixes are those that the kvu_engine plan and interface documents now
+carry. The covering tests are runs of the testbench (``+test=NAME``), the
+Murphi models in model/murphi/, and records in runs/. The status gives the
+state of the RTL and of the covering run at the time of writing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 34 22
+   :widths: 5 27 8 30 18 12
 
    * - Case
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - Keys J and K share bucket and fingerprint, J in slot 2 and K in slot 5.
        Judging only the first candidate, a GET of K returns J's record, and a
@@ -28,6 +34,7 @@ in model/murphi/, and records in runs/.
        returns the first candidate at or after its start position with a
        more-candidates flag, and the transport resumes after a key mismatch.
      - ``collide``, ``kvu_messages.m`` (candidate loop)
+     - Built, passes
    * - R2
      - The tag SRAM has no write mask. A commit to bucket B reads set S, a
        fill of bucket C replaces B's way, and the commit writes back its stale
@@ -38,6 +45,7 @@ in model/murphi/, and records in runs/.
        that way is replaced, and a commit to an evicted bucket installs its tag
        with one valid bit.
      - ``race``, ``kvu_pipeline.m`` (tag read-modify-write)
+     - Built, passes
    * - R3
      - With every entry locked, or 64 requests waiting on one key, the next
        request holds stage 5 while the commits that would free room need
@@ -49,15 +57,18 @@ in model/murphi/, and records in runs/.
        owner reissues without a row.
      - ``deadlock`` (66 PUTs to one key, 33 locked buckets with waiters),
        deadlock check of both Murphi models
+     - Built, passes
    * - R4
      - Locks and persist queue entries held 257 cycles or more give 32 entries
        only 124.5 updates per 1,000 cycles, against 125.
      - serious
-     - The commit after the log response is one blind stage-3 write, the lock
-       is released in the commit cycle, and the persist queue has its own
-       depth of 40. With S6 a PUT's log write also runs while it waits for an
-       entry. The plan derives a ceiling of about 153.
+     - The commit after the log response is one blind stage-3 write, and the
+       persist queue has its own depth of 40. While every entry is busy, new
+       PUTs are still admitted into the entry wait list, so their log writes
+       run while they wait and their lock hold shrinks. The plan derives a
+       ceiling of about 153.
      - ``workload`` (``updates_per_kcycle`` at least 125)
+     - Built, 134.7 measured (about 115 when admission stopped)
    * - R5
      - PUT P then GET G of one bucket. G completes near cycle 8 and P near
        cycle 258, so G shows a write that is not yet persistent.
@@ -65,6 +76,7 @@ in model/murphi/, and records in runs/.
      - A GET's completion never leaves ahead of an earlier update of its
        bucket. It waits as a marker in the persist queue.
      - ``order``, ``random`` (per-bucket completion order)
+     - Built, passes
    * - R6
      - The log write's address announces five beats at cycle 0 and
        ``req_tlast`` comes after two, so the W channel and every later
@@ -75,6 +87,7 @@ in model/murphi/, and records in runs/.
        the length. Otherwise the request completes MALFORMED and writes
        nothing.
      - ``malformed``
+     - Built, passes
    * - R7
      - The configuration toggle crosses wrongly when one side is in reset, a
        second load during a long drain changes the values being copied, and
@@ -87,6 +100,7 @@ in model/murphi/, and records in runs/.
      - ``resets`` (each reset alone in mid-traffic with an access right after
        it, a load during a drain held by ``cpl_tready``, a second load while
        one is pending)
+     - Built, passes
    * - R8
      - A log write answered SLVERR is taken as persisted, so the slot points
        at a record that was never written. A failed write-through leaves the
@@ -96,35 +110,41 @@ in model/murphi/, and records in runs/.
        invalidates both ways of the bucket's set, and every error sets the
        sticky flag read back on the ring.
      - ``errors``
+     - Built, passes
    * - R9
      - The plan counted 15,000 flops and missed the stage registers beside
        the macros, the ports, the key's path, skid buffers and links. The
        true count puts 32 entries well above 50,000 instances, and sizing to
        50,000 would cut entries below the update rate.
      - serious
-     - Flops are counted by unit (about 25,300 in the plan), hold and
-       clock-tree buffers are counted, and the parameter is set nearest
-       50,000 but never below 32. Where 32 entries exceed 50,000, the planned
-       size is corrected and the function kept.
-     - runs/ record of the first synthesis (flop, cell and instance counts)
+     - Flops are counted by unit, and the parameter is never set below 32.
+       The first synthesis gives 31,003 flops and 100,058 cells, and the
+       placement 113,223 instances, so ``INFLIGHT_ENTRIES`` stays at 32 and
+       the planned size is corrected to the measured one.
+     - First synthesis and placement (counts in the runs/ records of the
+       equivalence check and the power grid)
+     - Measured, size corrected
    * - R10
      - A commit that re-reads the version and then writes takes two cycles of
        the single-ported cache, so one-beat GETs with a DELETE every eight
        cycles fall to 750 lookups per 1,000 cycles.
      - moderate
-     - A commit takes one stage-3 cycle, multi-beat PUTs leave idle stage-3
-       cycles for it, and the workload has a mixed phase.
+     - A commit takes one stage-3 slot, multi-beat PUTs leave idle stage-3
+       slots for it, and the workload has a mixed phase.
      - ``workload`` (mixed phase figures recorded)
+     - Built, mixed phase 551.1 lookups and 62.3 updates per 1,000 cycles
    * - R11
      - The SRAM views are typical only, so their 50 ps hold applies at FF,
        where a flop's clock-to-output is about 30 ps. That needs 2,000 to
        4,000 hold buffers in compare channels about 4 um wide.
      - moderate
      - The SRAM clock pins are clocked about 40 ps early, the channel width is
-       derived from its cells with hold buffers (6 to 8 um), and the outline
-       is re-estimated.
-     - runs/ record of the first clock-tree run (FF hold slack at the SRAM
-       pins, hold-buffer count), floorplan check of the facing pairs
+       derived from its cells with hold buffers (7.02 um), and the outline
+       is re-derived.
+     - runs/ record of the clock tree (FF hold slack at the SRAM pins,
+       hold-buffer count), floorplan check of the facing pairs
+     - Pending the clock-tree run on routed wires. The first tree, on
+       estimated wires, needed one hold buffer on an SRAM input.
    * - S1
      - Key K is in slot 5 of bucket B in memory, but the cache holds B with
        only slots 2 and 7 valid after commits to an evicted bucket. J, with
@@ -136,6 +156,7 @@ in model/murphi/, and records in runs/.
        the bucket first and replays, so candidates are judged only on a fully
        valid bucket.
      - ``collide`` (partly valid buckets), ``race``
+     - Built, passes
    * - S2
      - Entry E holds bucket B in way 0 of set S. A commit to the evicted
        bucket C installs C's tag into way 0, but only fills marked entries
@@ -145,25 +166,29 @@ in model/murphi/, and records in runs/.
        set and way evicted, and every write to a set makes the lookups of that
        set in stages 4 and 5 replay.
      - ``race`` (evicted installs), ``kvu_pipeline.m``
+     - Built, passes
    * - S3
      - A core reset loses the log tail. Restarting at ``log_base`` would
        overwrite records that committed slots still point to, and a later GET
        would return another key's value.
      - serious
      - The log stays closed after a core reset, and PUTs complete FULL, until
-       the next ring load. That load restarts the tail at its ``log_base``, and
-       the host gives bounds that hold no live record.
+       a ring load whose transfer starts after the core's first one. That
+       load restarts the tail at its ``log_base``, and the host gives bounds
+       that hold no live record.
      - ``resets`` (core reset, then a load that reopens the log)
+     - Built, passes
    * - S4
      - Every entry is busy and PUT P of bucket B waits for one. GET G of B
        arrives, finds B unlocked, hits the cache and completes with the old
        slot ahead of P. A later PUT of B could likewise take a freed entry
        before P.
      - serious
-     - While any request waits for an entry, every new request whose bucket is
-       unlocked, GETs included, joins the end of the entry wait list, and a
-       freed entry goes to its head.
-     - ``deadlock`` (entry wait list order), ``kvu_pipeline.m``
+     - While the entry wait list is in use, every new request joins its end
+       whatever its bucket (M2). Its head is matched against the table again
+       before it takes an entry (M1) and takes any free entry (M6).
+     - ``deadlock`` (entry wait list order), ``model``, ``kvu_pipeline.m``
+     - Built, passes
    * - S5
      - PUT P of bucket B commits in the cycle after GET G of B, which arrived
        later, read set S. At G's stage 5 B is unlocked, and since only lock
@@ -175,6 +200,7 @@ in model/murphi/, and records in runs/.
        its stage-3 read and its stage-5 decision. A stale lookup of any
        request, GETs included, replays and counts a retry.
      - ``race``, ``kvu_pipeline.m`` (the check is exact)
+     - Built, passes
    * - S6
      - A PUT entered stage 3 only after its log write's address handshake. A
        128-byte PUT has its last beat at cycle 4 and that handshake near cycle
@@ -182,5 +208,77 @@ in model/murphi/, and records in runs/.
        the nine-cycle bound.
      - serious
      - A PUT enters stage 3 as soon as it is hashed, and only its commit waits
-       for the log write's response. Its header read comes at cycle 7.
+       for the log write's response.
      - ``latency``, ``workload`` (update rate with the longer lock hold)
+     - Built, header read at 9 cycles (no margin)
+   * - M1
+     - Two PUTs of bucket C wait on the entry wait list. The first takes an
+       entry and locks C, and the second then takes another entry, so C is
+       locked twice.
+     - serious
+     - The head of the entry wait list is matched against the table before it
+       takes an entry, and joins the wait list of its bucket's lock if there
+       is one (``REMATCH_ENTRY_WAIT``).
+     - ``murphi_entry_wait_double_lock``, ``model``
+     - Built, passes
+   * - M2
+     - PUTs P1 and P2 of bucket C wait for an entry and P1 then locks C. PUT
+       P3 of C arrives, matches P1's lock and commits ahead of P2.
+     - serious
+     - While the entry wait list is in use, every new request joins it,
+       whatever its bucket (``ENTRY_WAIT_FIRST``).
+     - ``murphi_entry_wait_overtake``, ``model``
+     - Built, passes
+   * - M3
+     - GET G1 of bucket A misses and fills, and its result waits as a marker
+       behind a write-through of another bucket. GET G2 of A hits, finds no
+       write-through of A and completes ahead of G1.
+     - moderate
+     - The bucket match over the persist queue covers every entry, markers
+       included (``MATCH_ALL_PERSIST``). A GET that finds anything of its
+       bucket queued takes an entry and completes through a marker.
+     - ``murphi_get_overtakes_marker``, ``model``
+     - Built, passes
+   * - M4
+     - A GET hits the slot of a committed PUT whose write-through then fails,
+       and reports a value that memory never held. A PUT decided on a
+       DELETE's slot before the DELETE's write-through fails inserts its key a
+       second time.
+     - serious
+     - A commit waits while a write-through of its bucket is queued. A failed
+       write-through completes ERROR, turns the queued markers of its bucket
+       to ERROR, invalidates both ways of the set and restarts the lock
+       holder's candidate search from slot 0 (``ORDER_AFTER_WRITE_ERROR``).
+     - ``murphi_write_error_get``, ``murphi_write_error_duplicate``,
+       ``model``
+     - RTL change in progress. ``model`` fails on both cases at its last run.
+   * - M5
+     - A GET joins, at stage 5, the wait list of an entry released in the
+       same cycle. The entry is freed with a waiter on it, and the GET never
+       runs.
+     - serious
+     - A request that joins the wait list of an entry released in the same
+       cycle becomes that entry's next owner (``JOIN_AT_RELEASE``).
+     - ``murphi_join_at_release``, ``model``
+     - Built, passes
+   * - M6
+     - A stale new request joins the entry wait list while every entry is
+       free. Entries were only handed over at release, and none is released
+       again, so it waits for ever.
+     - serious
+     - The head of the entry wait list takes any free entry, not only one
+       handed over (``SERVE_ENTRY_WAIT``). A stale new request takes a free
+       entry and reissues from it.
+     - ``murphi_stale_entry_wait``, ``model``
+     - Built, passes
+   * - M7
+     - 32 write-throughs fill the persist queue, and GETs that hit their
+       buckets push result markers from stage 6 into the full queue.
+     - serious
+     - The model reserves a persist queue place at admission
+       (``RESERVE_PERSIST``). The RTL pushes no marker from stage 6. Such a
+       GET takes an entry, and its marker comes from the commit unit, which
+       waits for a free place. Direct completions go to a FIFO with room
+       reserved at admission.
+     - ``murphi_persist_overflow``, ``model``
+     - Built by the other route, passes

@@ -216,15 +216,22 @@ with ``req_tlast``.
      - at the header
    * - PUT with a length over 128
      - at the header
+   * - PUT with a length over 0 whose header carries ``req_tlast``, or with a
+       length of 0 whose header does not
+     - at the header
    * - PUT whose number of value beats is not ceil(L/32), so ``req_tlast``
        comes early or late
      - at ``req_tlast``
 
-A request found malformed at its header is answered by ingress. A PUT found
-malformed only at its last beat has already entered the lookup, so it completes
-in the order of its bucket, and the log space it took is skipped and left
-unwritten. A PUT that is both malformed and refused log space completes
-MALFORMED from ingress.
+A request found malformed at its header takes no log space and is answered by
+ingress. A PUT found malformed only at its last beat has already entered the
+lookup, so it completes in the order of its bucket, and the log space it took
+is skipped and left unwritten. Its status stays MALFORMED even when its lookup
+meets a fill or header-read error. A PUT that is both malformed and refused log
+space completes MALFORMED from ingress.
+
+For a PUT, MALFORMED takes precedence over ERROR, and ERROR over any other
+status that the lookup decided.
 
 
 Completions
@@ -271,10 +278,13 @@ Fields that do not apply are zero.
      - position, new version, new pointer, bucket
    * - DELETE, OK
      - position, new version, bucket (the pointer is now zero)
-   * - NOT_FOUND, RETRY_LIMIT, ERROR, and FULL from the lookup
+   * - NOT_FOUND, RETRY_LIMIT, ERROR, FULL
      - bucket
-   * - MALFORMED, and FULL from ingress
+   * - MALFORMED
      - none
+
+A FULL completion from ingress carries the bucket too, because requests
+rejected by ingress still pass through the hash.
 
 
 Hash
@@ -327,8 +337,9 @@ runs.
 
 A record at pointer P starts at byte address 32P. Its first beat is the record
 header, laid out as a request header with opcode 2, the tag, the length and the
-key, and every other bit zero. The value beats follow exactly as they were
-received. A record never crosses a 4 KB boundary.
+key, and every other bit zero. The value beats follow as they were received. A
+PUT of length 0 writes a record of the header alone. A record never crosses a
+4 KB boundary.
 
 The engine uses the AXI4 master for four kinds of access.
 
@@ -371,10 +382,11 @@ The engine uses the AXI4 master for four kinds of access.
 
 A read uses its in-flight entry number as ID (0 to ``INFLIGHT_ENTRIES`` - 1),
 and an entry has at most one read outstanding. Responses of one ID must return
-in order, and the engine accepts any order between IDs. Write data follow the
-order of the write addresses, and the first W beat of a transfer may be
-presented in the same cycle as its address. Any response other than OKAY,
-EXOKAY included, is an error.
+in order, and the engine accepts any order between IDs. ``m_axi_rready`` is
+high whenever the core is out of reset. Write data follow the order of the
+write addresses, and the first W beat of a transfer is presented only after
+its address handshake. Any response other than OKAY, EXOKAY included, is an
+error.
 
 A fill of bucket b is never issued while a write-through to bucket b waits for
 its response, because AXI does not order a read behind a write.
@@ -397,19 +409,18 @@ PUT takes units 2170 to 2174. The next 128-byte PUT finds the tail at 2175,
 which has only one unit left before the boundary, so the tail moves to 2176 and
 the PUT takes 2176 to 2180.
 
-The log is closed while ``log_base`` is zero and after a core reset. A closed
-log rejects every PUT at ingress with FULL. A ring load with a non-zero
-``log_base`` opens the log with the tail at ``log_base``/32 when its log bounds
-differ from the applied ones or when the log is closed. A load with unchanged
-bounds on an open log keeps the tail.
+The log is closed after a core reset and while ``log_base`` is zero or at or
+above 2^45, because a pointer holds 40 bits of 32-byte units. A closed log
+rejects every PUT at ingress with FULL. A ring load with a usable ``log_base``
+opens the log with the tail at ``log_base``/32 when its log bounds differ from
+the applied ones or when the log is closed. A load with unchanged bounds on an
+open log keeps the tail. A ``log_limit`` above 2^45 is taken as 2^45.
 
-The host must follow three rules about the log region:
+The host must follow two rules about the log region:
 
 * After a core reset it must load bounds that cover no record the table still
   points to, because the engine cannot know where the old tail was.
 * New bounds must likewise cover no live record.
-* The log must lie below byte address 2^45, because a pointer holds 40 bits of
-  32-byte units.
 
 
 Operations
@@ -450,14 +461,21 @@ header in slot 2, then the one in slot 5, and updates slot 5.
 
 A PUT's slot changes only after its log write was answered OKAY. An update
 (PUT or DELETE with status OK) completes when the response to its slot
-write-through arrives. A PUT that ends FULL in the lookup completes without
-waiting for its log write.
+write-through arrives. Every PUT, whatever its lookup decided, completes only
+after its log write was answered or skipped, and a failed log write makes it
+ERROR.
 
 A lookup reads the cache and decides on it two cycles later. It is stale when
 any write to its cache set, to any slot or tag, happens in between. A stale
 lookup is repeated, and it counts against the request whether the request is a
-GET, PUT or DELETE. A request found stale for the ``retry_limit``-th time
-completes RETRY_LIMIT and changes nothing. A ``retry_limit`` of 0 acts as 1.
+GET, PUT or DELETE. Each request has a retry count that starts at 0, goes up by
+one at each stale lookup and stops at 255. When the count after a stale lookup
+exceeds ``retry_limit``, the request completes RETRY_LIMIT and changes nothing.
+A request is therefore retried at most ``retry_limit`` times, and it completes
+RETRY_LIMIT at stale lookup number ``retry_limit`` + 1. For example, with the
+default of 15 the 16th stale lookup ends the request. A ``retry_limit`` of 0
+allows no retry, and one of 255 never gives RETRY_LIMIT. A lookup repeated
+after a fill or a refuted candidate is not counted.
 
 
 Ordering
@@ -480,9 +498,10 @@ Ordering
      - Order is free. Either may repeat stale lookups, and an eviction of one
        never changes the outcome of the other.
    * - Requests waiting for a free in-flight entry
-     - While any request waits for an entry, every new request whose bucket is
-       not locked, GETs included, waits behind it. A freed entry goes to the
-       oldest request waiting for one.
+     - While any request waits for an entry, every new request waits behind
+       it, whatever its bucket and opcode. The oldest waiting request goes
+       first. If its bucket has been locked in the meantime it waits for that
+       lock, and otherwise it takes any free entry.
    * - Log space
      - PUTs take log space in arrival order, so their pointers rise in arrival
        order until a load restarts the tail. Log writes are issued in that
@@ -492,9 +511,13 @@ Ordering
        order of their addresses.
    * - Fill and write-through of one bucket
      - The fill waits for the write-through's response.
-   * - Two write-throughs of one slot
-     - Both use ID 63, so memory takes them in commit order and ends with the
-       later word.
+   * - Two updates of one bucket
+     - The later one commits only after the write-through of the earlier one
+       is answered, so one bucket commits at most once per write-through
+       latency.
+   * - Write-throughs
+     - All use ID 63 and are issued in commit order, so memory takes them in
+       that order.
    * - Requests rejected by ingress
      - They complete in arrival order among themselves. Their order against
        other completions is free, because they change nothing.
@@ -521,14 +544,18 @@ Errors
    * - Header read
      - The request completes ERROR and changes nothing.
    * - Fill (either beat)
-     - Nothing is installed in the cache, and the request completes ERROR.
+     - No slot of the bucket becomes valid in the cache, and the request
+       completes ERROR.
    * - Slot write-through
      - The update completes ERROR. Both ways of the bucket's cache set are
        invalidated, so the next lookup reads the bucket from memory again.
-       Memory may hold either the old or the new word.
+       Memory may hold either the old or the new word. Requests of the bucket
+       that were decided while the write-through was pending and would
+       complete OK, NOT_FOUND or FULL complete ERROR instead. The request
+       that holds the bucket's lock searches the bucket again from slot 0.
 
 Every failing response sets the sticky error flag, including one whose request
-completes with another status (a PUT that ends FULL in the lookup). The flag is
+completes with another status (a malformed PUT whose fill failed). The flag is
 read back on the ring and cleared only by a core reset.
 
 
@@ -569,7 +596,7 @@ through the four engines of the NIC from ``ring_si`` to ``ring_so``.
    * - [221:214]
      - ``retry_limit``
      - 15
-     - Stale lookups before RETRY_LIMIT
+     - Retries allowed after stale lookups
    * - [222]
      - error flag
      -
@@ -639,12 +666,14 @@ rises.
        reset. The ring keeps its state, and a load made now waits for the core.
      - The core asks the ring for the held configuration, takes it through the
        same handshake, clears the cache tags and raises ``req_tready``. The
-       log stays closed until the next load. A load made during the reset is
-       taken as a new load. If the ring is in reset, the core waits for it.
+       first transfer it takes is applied as a refresh, even when the ring
+       raised it for a load, so the log stays closed until a load whose
+       transfer starts after that one. If the ring is in reset, the core waits
+       for it.
    * - Ring (``ring_rst_n``)
-     - The shift register and the holding registers return to the defaults and
-       the handshake to idle. No transfer is raised, and the core keeps its
-       applied configuration.
+     - The shift register returns to the default frame, the holding registers
+       to the defaults and the handshake to idle. No transfer is raised, and
+       the core keeps its applied configuration.
      - The ring ignores ``ring_si`` and ``ring_load`` at the first three
        rising edges and takes them from the fourth. A later core reset fetches
        the defaults unless a load came in between.
@@ -669,13 +698,16 @@ The first access after a core reset is a request in the first cycle that
 Latency and throughput
 ----------------------
 
+Latency counts ``clk`` edges from the edge that takes the header beat to the
+first edge that sees the output's valid high.
+
 A PUT or DELETE whose lookup hits the cache with a candidate raises
-``m_axi_arvalid`` for its first header read within nine cycles of the
-handshake of its header beat, when nothing else contends (the engine is
-otherwise idle, the bucket is unlocked and an entry is free). The pipeline does
-it in seven. Under the same conditions a GET that hits the cache raises
-``cpl_tvalid`` in the seventh cycle, unless an earlier request of its bucket is
-still open.
+``m_axi_arvalid`` for its first header read within nine cycles, when nothing
+else contends (the engine is otherwise idle, the bucket is unlocked and an
+entry is free). The pipeline takes nine, so the bound is met with no margin.
+Under the same conditions a GET that hits the cache has ``cpl_tvalid`` seen
+after ten cycles, unless an earlier request of its bucket is still open or
+anything of its bucket waits in the persist queue.
 
 With a memory that answers a write 256 cycles after its address handshake and
 a read 48 cycles after its handshake, the engine sustains:
@@ -702,7 +734,8 @@ Sizes
      - ``INFLIGHT_ENTRIES``
    * - Retry queue (requests waiting for a bucket or an entry)
      - 64 rows
-   * - Persist queue (write-throughs waiting for their response)
+   * - Persist queue (write-throughs waiting for their response, and
+       completion markers behind them)
      - 40 entries
    * - Value staging
      - 32 values of 128 bytes

@@ -7,8 +7,8 @@ from the RDMA transport, finds each key's slot in a hash table in host memory
 through a two-way bucket cache, writes every new value out of place to a log,
 and then swaps the slot to the new record with one 8-byte write-through. It is
 one flat block on ASAP7 at 800 MHz, with 21 SRAM macros. What is seen at its
-ports and registers is specified in doc/interface.rst, and the reviewed faults
-of this plan are listed in doc/design_review.rst.
+ports and registers is specified in the kvu_engine interface document, and the
+reviewed faults of this plan are listed in the kvu_engine design review.
 
 
 Units
@@ -58,7 +58,7 @@ AXI bus. ``u_lookup`` holds the cache and the ordering rules.
      - Owner of stage 3 in each cycle, admission of new requests
    * - ``u_lookup/u_cache``
      - ``kvu_bucket_cache``
-     - Stage-3 port, 16 slot SRAMs, 2 tag SRAMs, stage-4 registers
+     - Stage-3 flops, 16 slot SRAMs, 2 tag SRAMs, stage-4 registers
    * - ``u_lookup/u_select``
      - ``kvu_slot_select``
      - Stages 5 and 6 (compares, candidate and empty masks, staleness,
@@ -69,6 +69,9 @@ AXI bus. ``u_lookup`` holds the cache and the ordering rules.
    * - ``u_lookup/u_retry``
      - ``kvu_retry_queue``
      - 64 waiting requests in one 64x256 SRAM, wait lists in flops
+   * - ``u_lookup/u_fill``
+     - ``kvu_fill_buffer``
+     - Holds one fill beat for the cycle before stage 3 installs it
    * - ``u_lookup/u_keycheck``
      - ``kvu_key_check``
      - Compares a header read's key with its entry's key
@@ -77,18 +80,21 @@ AXI bus. ``u_lookup`` holds the cache and the ordering rules.
      - Slot write, tag install, persist queue entry, lock release
    * - ``u_lookup/u_persist``
      - ``kvu_persist_queue``
-     - Write-throughs in commit order, update completions
+     - Write-throughs and completion markers in commit order, the lookup's
+       completion FIFO
 
-A two-beat fill buffer in the lookup collects fill data for installation. The
-SRAMs, clock gates and synchronizers sit behind wrappers (``kvu_sram_slot``,
-``kvu_sram_tag``, ``kvu_sram_wide``, ``kvu_clock_gate``, ``kvu_sync``), and
-every macro instance inside a wrapper is named ``u_macro``.
+The SRAMs, clock gates and synchronizers sit behind wrappers
+(``kvu_sram_slot``, ``kvu_sram_tag``, ``kvu_sram_wide``, ``kvu_clock_gate``,
+``kvu_sync``), and every macro instance inside a wrapper is named
+``u_macro``.
 
 
 Pipeline
 --------
 
-Cycles count from the handshake of a request's header beat.
+Cycle n runs from clock edge n to edge n+1, where edge 0 is the one that takes
+the header beat. A signal raised in cycle n is first seen by edge n+1, and the
+latency figures count to that edge.
 
 .. list-table::
    :header-rows: 1
@@ -97,31 +103,53 @@ Cycles count from the handshake of a request's header beat.
    * - Cycle
      - Stage
    * - 0
-     - Header registered in ingress. A PUT gets a staging slot, log space and a
-       log sequence number.
+     - Header in the request port register, checked by ingress. A PUT gets a
+       staging slot, log space and a log sequence number.
    * - 1, 2
      - Hash
    * - 3
-     - Stage 3, the single access of all 18 cache SRAMs in this cycle
+     - Stage 3, first cycle. The arbiter picks the owner, and its set index,
+       enables and write data are registered into flops beside the SRAMs.
    * - 4
-     - SRAM outputs registered beside each macro (1,088 bits)
+     - Stage 3, second cycle. All 18 cache SRAMs are accessed from those
+       flops.
    * - 5
-     - Fingerprint compare of every slot, tag compare of both ways, candidate
-       and empty masks. In the same cycle the bucket is matched against every
-       in-flight entry and the request takes an entry or joins a wait list.
+     - Stage 4. SRAM outputs registered beside each macro (1,088 bits).
    * - 6
-     - First candidate selected. A header read or a fill goes to the read
-       address queue, or a GET completion is formed.
+     - Stage 5. Fingerprint compare of every slot, tag compare of both ways,
+       candidate and empty masks. In the same cycle the bucket is matched
+       against every in-flight entry and the request takes an entry, joins a
+       wait list or completes.
    * - 7
-     - ``m_axi_arvalid`` or ``cpl_tvalid`` from its port register
+     - Stage 6. First candidate selected. A header read or a fill goes to the
+       read address queue, or a GET completion goes to the completion FIFO.
+   * - 8
+     - ``m_axi_arvalid`` high from its port register (seen by edge 9)
+   * - 9
+     - ``cpl_tvalid`` high from its port register (seen by edge 10)
+
+The testbench's latency run measures 9 cycles for the header read of an update
+that hits (the bound is 9, so there is no margin) and 10 for a GET hit.
+
+Stage 3 takes two cycles so that every SRAM input comes straight from a
+nearby flop. The winner's set index is registered into nine copies, one per
+slot pair and one for the tag pair, together with the enables and write data,
+and the access follows in the next cycle.
 
 Stage 3 serves one owner a cycle, in this priority: tag sweep, fill install,
-set invalidate, commit, entry reissue, new request. The cache SRAMs are
-single-ported and have no write mask, so every write takes the whole stage-3
-cycle, and the front stalls when a new request is not admitted. A new request
-is admitted only with a retry row reserved for it and credit in the read
-address queue. A 128-byte PUT spends five cycles on the request stream and one
-in stage 3, which leaves idle stage-3 cycles for commits, fills and reissues.
+set invalidate, commit, entry reissue, wait-list head, new request. The cache
+SRAMs are single-ported and have no write mask, so every write takes the whole
+stage-3 slot, and the front stalls when a new request is not admitted. A new
+request is admitted only with a retry row reserved for it, credit in the read
+address queue, room in the completion FIFO for every request between stage 3
+and stage 6, and, for a PUT, inside the log window given under Log status. A
+128-byte PUT spends five cycles on the request stream and one slot in stage 3,
+which leaves idle slots for commits, fills and reissues.
+
+Admission also follows the entry wait list. While the list is non-empty and an
+entry is free, new requests are held, so the waiting ones drain first. While
+every entry is busy, new requests are still admitted and join the list, so
+that the log writes of new PUTs start while they wait.
 
 A 128-byte PUT that updates a key in the cache runs as below when nothing else
 is going on. The cycle numbers are approximate.
@@ -134,15 +162,16 @@ is going on. The cycle numbers are approximate.
      - Event
    * - 0 to 4
      - Header and four value beats accepted, values written to staging
-   * - 3
+   * - 3, 4
      - Lookup in stage 3
    * - 5
-     - Lock taken. The log descriptor is queued once the last beat is counted.
+     - Log descriptor queued, once the last beat is counted
    * - 6
-     - Log write address handshake, five W beats follow
-   * - 7
+     - Lock taken at stage 5. Log write address handshake, five W beats
+       follow.
+   * - 8
      - Header read of the first candidate
-   * - 56
+   * - 57
      - Key confirmed by the header read
    * - 262
      - Log write response
@@ -167,16 +196,22 @@ Bucket lock
 An in-flight entry is the lock of one bucket. At stage 5 a new request, which
 holds a reserved retry row, takes exactly one of these paths:
 
-1. Its bucket matches a valid entry. It joins that entry's wait list, and its
+1. The entry wait list is in use (it holds a request, or a head is on its
+   way to stage 5). It joins the end of that list, whatever its bucket.
+2. Its bucket matches a valid entry. It joins that entry's wait list, and its
    context goes into its row.
-2. The entry wait list is not empty, or no entry is free. It joins the end of
-   the entry wait list.
-3. Its lookup is stale. Its retry count goes up, and it joins the entry wait
-   list or, at the limit, completes RETRY_LIMIT.
-4. It is a GET that hits a fully valid bucket. It completes at stage 6 and
-   releases its row.
+3. No entry is free. It joins the end of the entry wait list.
+4. It is a GET whose lookup is not stale, finds its bucket fully valid, and
+   finds nothing of its bucket in the persist queue. It completes at stage 6
+   and releases its row.
 5. Otherwise it takes the free entry, which was chosen a cycle ahead, and
-   releases its row.
+   releases its row. A stale request reissues from that entry.
+
+The head of the entry wait list reissues at stage 3 and is matched against
+the table again at stage 5. If its bucket has been locked in the meantime it
+joins that lock's wait list, and otherwise it takes any free entry. A head is
+read from the retry SRAM only while more entries are free than heads are on
+their way, so that each finds one.
 
 Stage 5 never stalls, nothing else waits on it, and a request that owns an
 entry reissues without a row. This keeps the engine free of deadlock with every
@@ -188,28 +223,36 @@ Wait lists
 The retry queue keeps the contexts in its SRAM and the links in flops (a next
 pointer per row, a head and tail per entry and for the entry wait list). When
 an entry's request finishes, the entry passes to the head of its own wait
-list, which reissues at stage 3. With an empty wait list the entry goes to the
-head of the entry wait list, and only when both are empty is it freed. A
-newcomer therefore never overtakes a waiting request of its bucket. The entry
-wait list is shared by all buckets, and while it is in use every new request
-whose bucket is unlocked joins it, GETs included. Otherwise a GET of bucket B
-could hit the cache and complete while an earlier PUT of B still waited for an
-entry.
+list, which reissues at stage 3. A request that joins the wait list at stage 5
+in the cycle its entry is released becomes that entry's next owner. An entry
+with an empty wait list is freed, and a free entry serves the head of the entry
+wait list. A newcomer therefore never overtakes a waiting request of its
+bucket.
+
+The entry wait list is shared by all buckets, which is why every newcomer
+joins it while it is in use. Otherwise a GET of bucket B could hit the cache
+and complete, or a later PUT of B could take the lock, while an earlier PUT of
+B still waited for an entry.
 
 Staleness
 ~~~~~~~~~
 
-A lookup reads the cache at stage 3 and decides at stage 5. A write to its
-cache set while the lookup is in stage 4 or 5, whether to a slot or a tag,
-marks it stale, and a stale lookup replays and counts a retry. The check is
-deliberately coarse. It covers a commit to the same bucket just after the
-read, a fill or an install of another bucket into the same way, and an
-invalidate.
+A lookup reads the cache at the end of stage 3 and decides at stage 5. A write
+to its cache set granted in either of the two stage-3 slots after its own,
+whether to a slot or a tag, marks it stale, and a stale lookup replays and
+counts a retry. The check is deliberately coarse. It covers a commit to the
+same bucket just after the read, a fill or an install of another bucket into
+the same way, and an invalidate.
 
-Example: GET G of bucket B reads set S in cycle t. PUT P of B, which arrived
-earlier, commits to S in cycle t+1 and releases its lock. At G's stage 5 the
-bucket is unlocked, and without the check G would complete with the slot as
-it was before P.
+Example: GET G of bucket B is granted stage 3 in cycle t. PUT P of B, which
+arrived earlier, commits in the stage-3 slot of cycle t+1 and releases its
+lock. At G's stage 5 the bucket is unlocked, and without the check G would
+complete with the slot as it was before P.
+
+A request's retry count travels in its context and saturates at 255. Each
+stale lookup adds one, and the request completes RETRY_LIMIT once the count
+exceeds ``retry_limit``. Replays after a fill or a refuted candidate do not
+count.
 
 Key check
 ~~~~~~~~~
@@ -223,41 +266,64 @@ Fills and evictions
 ~~~~~~~~~~~~~~~~~~~
 
 A lookup that misses, or finds its bucket present with any slot not valid,
-fills the bucket first. The fill reads both beats, installs all eight slots as
-valid and replays the lookup, so candidates are only ever judged on a fully
-valid bucket. A fill waits while the persist queue holds a write-through to
-its bucket, because AXI does not order a read behind a write.
+fills the bucket first, so candidates are only ever judged on a fully valid
+bucket. Each fill beat is installed as it arrives. The first beat picks the
+way, writes slots 0 to 3 and clears that way's valid bits. The second writes
+slots 4 to 7 and sets all eight valid bits, unless another install or an
+invalidate took the way in between, in which case the entry fills again. The
+lookup then replays. Fill beats have the top write priority after the tag
+sweep, so one beat register is enough and ``m_axi_rready`` stays high. A fill
+waits while the persist queue holds a write-through to its bucket, because AXI
+does not order a read behind a write.
 
 A tag word holds the 26-bit tag and eight slot-valid bits. The tag SRAM has no
-write mask, so a tag word is read and written back whole. Two tag writes to
-one set never overlap, and the victim way is chosen when the install writes,
-from a replacement bit per set that flips at every install. Every install,
-whether by a fill or by a commit to an evicted bucket, marks every entry on
-that set and way as evicted.
+write mask, so a tag word is written whole. Two tag writes to one set never
+overlap, and the victim way is chosen when the install writes, from a
+replacement bit per set that flips at every install. Every install, whether by
+a fill or by a commit to an evicted bucket, marks every entry on that set and
+way as evicted.
 
 Commit
 ~~~~~~
 
-A commit needs a free persist queue entry and, for a PUT, the log status of
-its sequence number showing an OKAY response. It takes one stage-3 cycle. To a
-bucket still in its way it writes the slot alone, whose valid bit is already
-set. To an evicted bucket it also installs the bucket's tag in the victim way
-with only that slot valid. This is the word-valid scheme of "Evaluating ASIC
-Memory Trade-offs", section "The effect of cache architecture", which writes
-one word without filling the line. The lock is released in the commit cycle,
-and the write-through goes to the persist queue.
+A commit needs a free persist queue entry, no write-through of its bucket in
+the persist queue, and, for a PUT, the log status of its sequence number
+showing an OKAY response. Every PUT waits for its log status, whatever its
+lookup decided, and a failed log write makes it ERROR and a skipped one
+MALFORMED. A commit takes one stage-3 slot. To a bucket still in its way it
+writes the slot alone, whose valid bit is already set. To an evicted bucket it
+also installs the bucket's tag in the victim way with only that slot valid.
+This is the word-valid scheme of "Evaluating ASIC Memory Trade-offs", section
+"The effect of cache architecture", which writes one word without filling the
+line. The lock is released the cycle after the commit, and the
+write-through goes to the persist queue.
+
+Because a commit waits for the previous write-through of its bucket to be
+answered, updates of one bucket commit at most once per write-through latency
+(about 256 cycles with the testbench's memory). Updates of different buckets
+are not affected.
 
 Persist queue
 ~~~~~~~~~~~~~
 
-The persist queue holds write-throughs in commit order, together with markers
-for completions that must keep their place: completions that commit nothing
-(NOT_FOUND, FULL, RETRY_LIMIT, ERROR) and GET completions whose bucket has
-something in the queue. All write-throughs use ID 63, so their responses
-return in order and retire the head, which sends the update's completion. A
-marker at the head leaves at once. A failing response completes the update
-ERROR and asks stage 3 to invalidate both ways of the set. A bucket match over
-the queue's entries serves stage 6, for GET completions and for fills.
+The persist queue holds write-throughs in commit order, together with a
+marker for every other completion of an entry (GET after a fill, NOT_FOUND,
+FULL, ERROR, RETRY_LIMIT, MALFORMED), so that these keep their place. All
+write-throughs use ID 63, so their responses return in order and retire the
+head, which sends the update's completion. A marker at the head leaves at once.
+
+Stage 5 reads a bucket match over every queued entry, markers included. A GET
+that hits a bucket with anything queued takes an entry and completes through a
+marker, and a fill waits while a write-through of its bucket is queued. The
+queue's completions and the direct GET completions of stage 6 reach ``cpl_``
+through one 8-deep FIFO, for which admission reserves room.
+
+A failing write-through response first has stage 3 invalidate both ways of its
+set, then completes the update ERROR. The markers of its bucket that were
+queued behind it turn to ERROR (MALFORMED and RETRY_LIMIT keep their status),
+because they were decided on a slot that memory may not hold. The request that
+holds the bucket's lock restarts its candidate search from slot 0, and any
+lookup or header read it has in flight is taken as void.
 
 Log status
 ~~~~~~~~~~
@@ -265,8 +331,15 @@ Log status
 The log writer issues log writes in sequence order (ID 62) from an 8-deep
 descriptor queue, fed once a PUT's last beat is staged and counted. Its status
 gives, for a sequence number, whether the write is done and whether it failed
-or was skipped as malformed. Sequence numbers are 8 bits wide, and a PUT's
-log is done when the done count has passed its number by 1 to 127.
+or was skipped as malformed. Sequence numbers are 8 bits wide, and a PUT's log
+is finished when ``(log_done_seq - log_seq) mod 256`` is 1 to 127.
+
+That test is exact only while no PUT falls too far behind. Ingress numbers a
+new PUT only while fewer than 127 numbered PUTs are unfinished, and the lookup
+holds back a new PUT while any PUT 65 or more numbers older is still inside
+it, counted by group of 32 numbers. Every PUT inside then stays within 95 of
+the newest one, which leaves room for those that ingress has numbered but not
+yet handed over.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -275,8 +348,10 @@ These rules are model-checked in Murphi (``make model``). ``kvu_messages.m``
 covers the messages for two keys of one bucket and a third bucket of the same
 set, and ``kvu_pipeline.m`` covers the pipeline cycle by cycle with two
 entries and a two-way set of two slots. Both check ownership, data, order and
-deadlock. model/murphi/README.rst gives their sizes, what they leave out and
-their last results.
+deadlock. The models changed seven rules, which are built as described above
+and listed in the design review. "Murphi models of the update protocol", in
+model/murphi, gives the models' sizes, what they leave out and their last
+results.
 
 
 Clocks, resets and modes
@@ -313,6 +388,11 @@ acknowledge returns. The core samples the held data only after it has seen
 the synchronized request, so the data bus needs no synchronizer. The
 constraints bound every crossing path by one core period.
 
+The first transfer the core takes after its own reset is applied as a refresh,
+even when the ring raised it for a load. A load acknowledged just before the
+reset still shows its request afterwards, and taking it as new would reopen
+the log at ``log_base`` over live records.
+
 
 Scan and clock gating
 ---------------------
@@ -321,28 +401,30 @@ Every flop is a scan flop. There are 17 chains: chains 0 to 15 in the
 ``clk`` domain and chain 16 for the ring's flops in the ``ring_clk`` domain,
 so no chain crosses clocks. No chain ends on the first stage of a
 synchronizer. The RTL ties ``scan_out`` low, and the chains are stitched by
-location after a first global placement. At the flop estimate below, a core
-chain holds about 1,550 flops.
+location after a first global placement. With 31,003 flops, the core chains
+hold 1,909 or 1,910 flops each and the ring chain 451.
 
 Wide registers that load rarely are clock gated with the kit's ICG behind
-``kvu_clock_gate``, whose test enable is ``scan_en``. There is one gate per
-in-flight entry and per persist queue entry, and more for the retry links, the
-log descriptors, the read address queue, the fill buffer, the shadow and the
-applied configuration, about 100 gates in all. Other registers use a plain
-enable.
+``kvu_clock_gate``, whose test enable is ``scan_en``. Each in-flight entry has
+two gates (context and result), each persist queue entry and retry link has
+one, and more serve the log descriptors, the fill beat, the shadow and the
+applied configuration, 181 gates in all. Other registers use a plain enable.
 
 
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, planned at 244 by 163 um (derived below). A square
-keep-out of one fifth of the height (32.6 um) sits in the northeast corner for
-the die's process and temperature monitor. It holds no cells, no macros, no
-routing on M1 to M5, and no power rails or straps below M6.
+The die is 281.502 by 187.650 um, a 3:2 rectangle derived below, with 51.9% of
+the free core area used at the floorplan. A square keep-out of one fifth of the
+height (37.53 um) sits in the northeast corner for the die's process and
+temperature monitor. It holds no cells and no macros, and it has obstructions
+on M1 to M5, so no signal and no rail or strap below M6 enters it.
 
 Placement follows the data. The 1,024-bit slot read is the widest flow, so it
 is compared where it leaves the macros, and only one selected slot crosses to
-the logic that decides.
+the logic that decides. The macros, pins and keep-out are placed by script.
+The standard cells are not constrained, and the logic listed for each region
+below is where its macros and pins draw it.
 
 .. list-table::
    :header-rows: 1
@@ -351,25 +433,29 @@ the logic that decides.
    * - Region
      - Contents
    * - South row
-     - Slot SRAMs of positions 0 to 3, four facing pairs along the south edge
+     - Slot SRAMs of positions 0 to 3, four facing pairs on the south core
+       edge
    * - North row
-     - Slot SRAMs of positions 4 to 7, four facing pairs along the north edge,
-       ending west of the keep-out
+     - Slot SRAMs of positions 4 to 7, four facing pairs on the north core
+       edge, ending west of the keep-out
    * - Middle band
-     - Tag SRAMs facing each other at the centre, slot select, in-flight table,
-       commit, persist queue toward the east, retry queue SRAM at the west end
+     - Tag SRAMs facing each other at the centre of the rows, slot select,
+       in-flight table, commit and persist queue
    * - West band
-     - Ingress, hash, completion, configuration
+     - Retry queue SRAM level with the tags, ingress, hash, completion,
+       configuration
    * - East band
-     - AXI master with its port registers on the east edge, log writer, value
-       staging SRAMs, all below the keep-out
+     - Value staging SRAMs stacked from the south edge below the keep-out,
+       AXI master and log writer, with a 12 um strip for the AXI port logic
+       along the east edge
 
 The slot SRAMs have all their pins on one side edge (M4), so each position's
 two ways stand as a facing pair, way 0 mirrored and way 1 unmirrored, with the
 stage-4 registers and the fingerprint compare of that position in the channel
-between them. A pair with its channel is about 42 um wide, so each row takes
-about 170 um, and the west and east bands share the rest of the width. The
-ring logic sits at the south end of the west band, near its pins.
+between them. The channel is 7.02 um (130 sites), so a pair is 40.46 um wide.
+Neighbouring pairs share their 1 um halos, so a row of four pairs is
+167.84 um. The rows end 2 um west of the staging SRAMs, which leaves a west
+band of 64.3 um, and the middle band between the rows is about 99 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -380,23 +466,22 @@ ring logic sits at the south end of the west band, near its pins.
      - Pins
    * - West
      - ``req_*``, ``cpl_*``
-     - 390 on 163 um
+     - 390 on 188 um (M4)
    * - East, below the keep-out
      - ``m_axi_*``
-     - 706 on 130 um
+     - 706 on 148 um (M4)
    * - South
-     - ``ring_*``, ``scan_*``, and ``clk`` and ``rst_n`` in the middle
-     - 42
+     - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
+     - 42 (M5)
    * - North
      - none
      -
 
-The east edge is the densest, at one pin per 0.18 um, which is about four M4
+The east edge is the densest, at one pin per 0.21 um, which is about four M4
 tracks.
 
-Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
-straps, and a mesh on M8 and M9 fed from bump landings over the block. The
-SRAMs' M4 power stripes connect to the M5 straps.
+Signals route on M2 to M7 and clocks on M4 to M7. The power grid is given
+under its own heading below.
 
 
 Clocking
@@ -407,10 +492,18 @@ middle, and it spreads north into the middle band. The SRAM clock pins are
 clocked about 40 ps ahead of the mean arrival at the registers. The SRAMs
 need 50 ps of hold, and since their view is typical only, that figure applies
 at FF too, where a flop's clock-to-output is only about 30 ps. Without the
-early clock, some 2,060 SRAM input pins would need hold buffers. The early clock costs the flop-to-SRAM paths 40 ps
-of setup, and the read path has about 900 ps of slack to give. With 21 SRAM
-pins among about 25,000 sinks, the early branch moves the mean arrival by far
-less than a picosecond.
+early clock, some 2,060 SRAM input pins would need hold buffers. The early
+clock costs the flop-to-SRAM paths 40 ps of setup, and the read path has about
+900 ps of slack to give. With 21 SRAM pins among about 31,000 sinks, the early
+branch moves the mean arrival by far less than a picosecond.
+
+In the first tree each SRAM clock pin hangs from the trunk through a buffer of
+its own. At FF the SRAMs lead the registers by 31 to 49 ps, except the slot
+pair of position 7 and way 0 of position 6, in the northeast corner, which lead
+by 18 to 21 ps because the keep-out leaves no early trunk net in reach. Hold
+repair put one buffer on an SRAM input. These figures rest on estimated wires
+and on the SRAMs' typical view, so they are estimates, and the runs/ record of
+the clock tree gives them in full.
 
 Port registers are kept within 30 ps of the mean arrival at every corner,
 because the port budgets count from that mean. The ``ring_clk`` tree is small
@@ -420,15 +513,11 @@ and sits with the ring logic.
 Sizes and margins
 -----------------
 
-Flop count
-~~~~~~~~~~
+Flops
+~~~~~
 
-This is an estimate from the register widths of the units at 32 entries. An
-in-flight entry holds the 251-bit request context, its way and evicted flag,
-the candidate mask, the current position and version, the first empty slot,
-its wait-list links, a persist marker and its state, about 310 bits. A persist
-queue entry holds the bucket, position, slot word, tag, opcode, status and
-kind, about 124 bits.
+The first synthesis, at ``INFLIGHT_ENTRIES`` = 32, gives 31,003 flops. By unit
+they are as below.
 
 .. list-table::
    :header-rows: 1
@@ -437,110 +526,97 @@ kind, about 124 bits.
    * - Unit
      - Main registers
      - Flops
+   * - In-flight table
+     - 32 entries (context, result, state), bucket copies for the match
+     - 10,554
+   * - Persist queue
+     - 40 entries, response order, 8-deep completion FIFO
+     - 6,589
+   * - Log writer
+     - 8 descriptors, beat buffer, 2 status bits for each of 256 sequence
+       numbers
+     - 2,683
+   * - Bucket cache
+     - Stage-3 flops, stage-3 and stage-4 contexts, stage-4 read data
+       (1,088)
+     - 2,562
+   * - AXI master
+     - Port registers of five channels, skid entries, 8-deep read address
+       queue, write sequencer
+     - 1,984
+   * - Retry queue
+     - 64 links, list heads and tails, two-place holding queue
+     - 1,477
    * - Ingress
-     - Port register and skid entry (2 x 258), header, tail, staging bitmap,
-       rejection queue
-     - 900
+     - Port register and skid entry, header, log tail and rooms, staging
+       map, hash input register
+     - 1,152
+   * - Slot select
+     - Stage-5 and stage-6 registers
+     - 982
    * - Hash
      - Two stage registers
-     - 580
-   * - Log writer
-     - 8 descriptors of 205 bits, 2 status bits for each of 256 sequence
-       numbers
-     - 2,190
-   * - AXI master
-     - Port registers of five channels, read data skid entry, 8-deep read
-       address queue, write sequencer
-     - 1,600
+     - 899
+   * - Configuration
+     - Ring shift and holding registers (449), shadow and applied
+       configuration (445)
+     - 894
+   * - Key check
+     - Key compare register
+     - 407
+   * - Fill buffer
+     - One fill beat
+     - 300
    * - Completion
      - Port register and skid entry
-     - 270
-   * - Configuration
-     - Shift register (224), holding registers, shadow, applied
-       configuration (222 each)
-     - 910
-   * - Bucket cache
-     - Stage-3 write data and addresses, stage-3 and stage-4 contexts, stage-4
-       read data (1,088)
-     - 2,190
-   * - Slot select
-     - Stage-6 register
-     - 340
-   * - In-flight table
-     - 32 entries, bucket copies for the match
-     - 10,100
-   * - Retry queue
-     - 64 next pointers and row states, list heads
-     - 480
-   * - Fill buffer
-     - Two 256-bit beats
-     - 520
-   * - Persist queue
-     - 40 entries
-     - 4,980
+     - 259
    * - Others
-     - Commit, key check, arbiter, staging addresses, resets
-     - 220
+     - Commit, arbiter, staging, resets
+     - 261
    * - Total
      -
-     - about 25,300
+     - 31,003
 
-This is more than the 18,500 of the Greengage-KVU architecture, section Size.
-Most of the difference lies in the persist queue and the log writer's
-descriptors and status. The first synthesis gives the real count.
+This is well above the 18,500 flops of the Greengage-KVU architecture,
+section Size, and above the 25,300 that this plan first estimated. Against that
+estimate the largest differences are the persist queue (6,589 against 4,980),
+the retry queue with its holding queue (1,477 against 480) and the stage-5 and
+stage-6 registers of slot select (982 against 340).
 
 Instances and ``INFLIGHT_ENTRIES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The placed instance count is estimated from the flops. An entry's context is
-loaded from two sources and read by three ports, so each entry bit costs a
-flop, an input multiplexer and a share of three read multiplexers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Cells
-     - Instances (estimate)
-   * - Flops
-     - 25,300
-   * - Entry input and read multiplexers, bucket match, state (32 x about 650)
-     - 21,000
-   * - Persist queue read port and bucket match
-     - 6,800
-   * - Other logic (hash, compares, selection, control, AXI)
-     - 13,000
-   * - Clock gates and clock-tree buffers
-     - 1,500
-   * - Hold buffers, mostly on input ports
-     - 1,000 to 2,000
-   * - Total
-     - about 69,000
-
-Tap and filler cells are not counted. An entry costs about 950 instances.
-The first synthesis runs at 32 entries. If it comes below 50,000 instances,
-``INFLIGHT_ENTRIES`` is raised by one for every 950 instances of room, up to
-48. It is never set below 32, because the update rate needs 32 locks. If it
-comes above 50,000, as this estimate expects, the parameter stays at 32 and
-the planned size is corrected to the measured count, keeping the function.
+The first synthesis gives 100,058 cells in 32,635 um2, of which 16,654 um2
+are SRAM. After scan insertion, repair and taps the placed design has 113,223
+instances besides the SRAMs and taps, and fills 70% of the core. The
+Greengage-KVU architecture, section Size, planned about 50,000 instances, and
+the parameter was to be set nearest that figure but never below 32. At 32
+entries the design is already far above it, so ``INFLIGHT_ENTRIES`` stays at
+32, and the planned size is corrected to the measured one. The update rate
+needs at least 32 entries, and 48 would only add size.
 
 Lock hold time and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench's memory answers a write 256 cycles after its address handshake
 and a read 48 cycles after its handshake. With nothing else going on, a PUT
-holds its lock from stage 5 (cycle 5) to its commit (about cycle 264), about
-260 cycles (see the PUT timeline above). By Little's law 32 locks held 260
-cycles carry 32 / 260 = 123 updates per 1,000 cycles, which is short of 125.
+holds its lock from stage 5 (cycle 6) to its commit (about cycle 264), about
+258 cycles. By Little's law 32 locks held 258 cycles carry 32 / 258 = 124
+updates per 1,000 cycles, which is short of 125.
 
-Under load it works out better, because a PUT enters stage 3 once hashed and
-its log write does not depend on the lookup. When no entry is free, the PUT
-waits on the entry wait list while its log write runs. When it gets an entry,
-its log response is that much nearer, so the hold shrinks by the wait. At 125
-updates per 1,000 cycles (one every 8 cycles) 32 entries need a hold of
-32 x 8 = 256 cycles, which a wait of about 4 cycles gives. The hold cannot fall
-below the lookup, header read and commit, about 60 cycles, so the entries stop
-being the limit. The PUT rate is then set by the smallest of these:
+Under load it works out better, because a PUT's log write does not depend on
+its lookup. While every entry is busy, new PUTs are still admitted into the
+entry wait list, and their log writes run while they wait. When a PUT gets an
+entry its log response is that much nearer, so its hold shrinks by the wait.
+At 125 updates per 1,000 cycles (one every 8 cycles) 32 entries need a hold of
+32 x 8 = 256 cycles, which a wait of a few cycles gives. The workload run
+measures 134.7 updates per 1,000 cycles in its PUT phase at 32 entries. An
+earlier version that stopped admission whenever the entry wait list was in
+use, and so stalled the front and its log writes, reached only about 115.
+
+The hold cannot fall below the lookup, header read and commit, about 60
+cycles, so beyond that the entries are not the limit. The PUT rate is then set
+by the smallest of these:
 
 .. list-table::
    :header-rows: 1
@@ -555,10 +631,10 @@ being the limit. The PUT rate is then set by the smallest of these:
    * - Persist queue, 40 entries held about 262 cycles
      - 153
 
-The persist queue is the ceiling, 22% above the target. Note that GETs that
-find their bucket unlocked queue on the entry wait list too while it is in
-use, so a mixed load near the ceiling also slows lookups. The workload's mixed
-phase records this.
+The persist queue is the ceiling, 22% above the target. Note that new GETs
+join the entry wait list too while it is in use, so a mixed load near the
+ceiling also slows lookups. The workload's mixed phase measures 551.1 lookups
+and 62.3 updates per 1,000 cycles.
 
 Persist queue depth
 ~~~~~~~~~~~~~~~~~~~
@@ -576,27 +652,26 @@ Staging, retry and sequence sizes
 
 Value staging is two 64x256 SRAMs, 128 rows of 32 bytes, which is exactly 32
 values of four beats. A staging slot is held from the header until the last W
-beat of its log write, about 11 cycles, so a steady stream uses two or three.
-The rest covers a stalled write channel, about 160 cycles at the full request
-rate, before the request stream is held back.
+beat of its log write, about a dozen cycles, so a steady stream uses two or
+three. The rest covers a stalled write channel, about 160 cycles at the full
+request rate, before the request stream is held back.
 
 The retry queue is one 64x256 SRAM, whose 256-bit row takes the 251-bit
-context. Rows are reserved for the requests in stages 3 to 5 (three), taken by
-the entry wait list under load (about 8 at the PUT ceiling, from Little's law
-with a wait of about 52 cycles), and taken by the waiters of busy buckets. With
-66 requests to one key, one owns the entry, 64 wait in rows, and the last one
-is held in the front until a handover frees a row.
+context. Rows are reserved for the requests between admission and stage 5
+(about four), taken by the entry wait list, and taken by the waiters of busy
+buckets. Under a PUT load beyond what the entries carry, the entry wait list
+grows until the rows run out, which then holds the front. With 66 requests to
+one key, one owns the entry, 64 wait in rows, and the last one is held in the
+front until a handover frees a row.
 
-Log sequence numbers are 8 bits wide, so a PUT's log status is read correctly
-only while fewer than 128 later sequence numbers have finished. Note that a
-PUT waiting long in a wait list under heavy traffic can reach that point, so
-the front must hold back new PUTs before it does.
+Log sequence numbers are 8 bits wide. The window that keeps their status
+exact is given under Log status above.
 
 Outline
 ~~~~~~~
 
-This is the planned estimate. The exact outline is set from the trial
-synthesis. The macros take 16,654 um2.
+The floorplan script derives the outline from the synthesized netlist. The
+macros take 16,654 um2.
 
 .. list-table::
    :header-rows: 1
@@ -619,19 +694,24 @@ synthesis. The macros take 16,654 um2.
      - 3
      - 4,668
 
-A 1 um halo around each macro adds 2,647 um2. Standard cells of 10,000 um2 at
-52% utilization need 19,231 um2. With height H, width 1.5H and a keep-out of
-(H/5)^2, the die area is
+With their 1 um halos the macros block 19,301 um2. The slot rows and the lower
+staging SRAM stand on the core edge, so 335 um2 of their halo lies outside the
+core and is given back. The standard cells take 16,344 um2 by their LEF sizes,
+which at 52% utilization needs 31,431 um2 of free area. With die height H,
+width 1.5H, a core margin of 1.08 um and a keep-out of side H/5, the free area
+is
 
 .. code-block:: text
 
-   1.5 H^2 = 19,231 + 16,654 + 2,647 + H^2 / 25
-   H = 162.5 um, W = 243.7 um
+   (1.5 H - 2.16) (H - 2.16) - (H/5 - 1.08)^2 - 19,301 + 335 = 31,431
+   H = 187.50 um
 
-which gives the planned outline of about 244 by 163 um and a keep-out of
-32.6 um. The flop count above suggests nearer 12,300 um2 of cells (25,300 scan
-flops at 0.36 um2 and about 44,000 other cells at 0.07 um2), which by the same
-steps gives about 257 by 172 um.
+Snapped to whole rows (0.27 um) and sites (0.054 um), this gives 281.502 by
+187.650 um, and a keep-out of 37.53 um. The utilization outside macros, halos
+and keep-out is then 51.9%.
+
+The first estimate of this plan, with 10,000 um2 of cells, gave 244 by
+163 um. The netlist has 63% more cell area than that.
 
 Compare channel
 ~~~~~~~~~~~~~~~
@@ -660,16 +740,29 @@ position. Its length is the SRAM height, 42 um.
 
 At 60% density this needs 178 um2, 4.2 um of width over 42 um. With the 1 um
 halo of each SRAM the channel is about 6.2 um, and about 6.9 um if four hold
-buffers per pin are needed, so we plan 6 to 8 um.
+buffers per pin are needed. We use 7.02 um, the next whole number of sites.
 
-IR drop
-~~~~~~~
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The standard cells take their supply from M1 and M2 rails. M5 straps (0.12 um)
+and M6 straps (0.288 um), one VDD and one VSS every 5.4 um, join the rails to
+a mesh of 1.6 um straps on M8 and M9, one pair every 10 um each way. The SRAMs
+bring their supplies out on M4, so each gets its own M5 straps every 2.16 um,
+tied to the M6 straps.
+
+The Greengage-KVU architecture, section Floorplan, plans M5 and M6 straps under
+an M8 and M9 mesh. The grid adds 0.544 um M7 straps under the M9 straps,
+because the grid generator could not join M6 to M8 by stacked vias alone. They
+take about a tenth of the M7 tracks.
 
 The limit is 2.5% static drop on each rail at TT, 17.5 mV on VDD and 17.5 mV
-on VSS at 0.7 V. Each SRAM is counted at 1.2 mW, 25.2 mW for the 21, and the
-logic's power comes from the workload run's activity. The bump and strap pitch
-that meets this, and the share of the drop given to the mesh, the straps and
-the rails, are to be completed with the power grid.
+on VSS at 0.7 V, with each SRAM counted at 1.2 mW. The drop was solved on the
+first placement (99.9 mW, vectorless activity, no clock tree) for bump pitches
+of 35 to 100 um. We chose 50 um, which gives 1.12% on VDD and 1.04% on VSS and
+leaves room for 2.2 times the estimated power. Snapped to the die, that is 6
+by 4 bumps a rail at 46.9 um. The runs/ record of the power grid gives the
+solve.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -718,10 +811,11 @@ Core timing
 
 The SRAM clock-to-output of 218 ps, 240 ps derated, is registered beside the
 macro before any compare. The set index is driven from duplicated flops, one
-per SRAM row. The bucket register is replicated for the in-flight match, one
-copy for eight entries, and the free entry is chosen a cycle ahead. Long paths
-are fixed in the RTL until placed slack at SS is within about 5% of the
-period.
+per slot pair and one for the tags, loaded in the first cycle of stage 3. The
+bucket register is replicated for the in-flight match, one copy for eight
+entries, and the free entry is chosen a cycle ahead. Long paths are fixed in
+the RTL until placed slack at SS is within about 5% of the period. The first
+full-size placement meets setup at SS on estimated wires.
 
 
 Kit update
@@ -732,3 +826,12 @@ more M2 to M4 capacitance) is taken by a scripted ECO on the frozen routed
 database, with outline, pins and macros fixed. The hash holds most of the
 XORs, so its two stages are kept shallow enough to absorb the slower
 replacements.
+
+
+Limits of the testbench
+-----------------------
+
+The testbench does not exercise read data interleaved between IDs, the EXOKAY
+and DECERR responses, scan shift, or any ``INFLIGHT_ENTRIES`` other than 32.
+These parts of the design are checked only by review and, for scan, by the
+floorplan check of the chains.
