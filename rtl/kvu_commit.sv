@@ -3,6 +3,8 @@
 // slot change takes one stage-3 cycle and pushes its write-through into the persist queue
 // in the same cycle; any other outcome pushes a completion marker. The entry is released
 // the cycle after the push, so a later lookup of the bucket finds the push in the queue.
+// A slot change whose bucket still has a write-through pending is parked in its entry
+// until that write-through retires, and an entry restarted meanwhile is dropped here.
 module kvu_commit
   import kvu_pkg::*;
 #(
@@ -30,6 +32,10 @@ module kvu_commit
   input  logic entry_write,
   input  logic entry_present,
   input  logic entry_way,
+  input  logic restart_valid,
+  input  logic [ENTRY_BITS-1:0] restart_entry,
+  output logic park_valid,
+  output logic marker_push,
 
   // log status
   output logic [SEQ_BITS-1:0] log_query_seq,
@@ -49,6 +55,9 @@ module kvu_commit
   input  logic commit_grant,
 
   // persist queue
+  output logic [BUCKET_BITS-1:0] pending_query_bucket,
+  input  logic pending_match,
+  input  logic [$clog2(PERSIST_DEPTH)-1:0] pending_match_index,
   output logic push_valid,
   output logic push_write,
   output logic [BUCKET_BITS-1:0] push_bucket,
@@ -60,6 +69,8 @@ module kvu_commit
   output logic [1:0] push_opcode,
   output logic [3:0] push_status,
   output logic push_more,
+  output logic push_depends,
+  output logic [$clog2(PERSIST_DEPTH)-1:0] push_depend_index,
   input  logic persist_space,
 
   // release
@@ -96,11 +107,16 @@ module kvu_commit
 
   logic is_put;
   logic evict_hit;
+  logic aborted;
+  logic write_pending;
+  logic [$clog2(PERSIST_DEPTH)-1:0] pending_index;
   logic pushed;
 
   assign is_put = opcode == OP_PUT[1:0];
   assign evict_hit = s_evict_ways[way] && s_write_set == commit_bucket[SET_BITS-1:0];
-  assign pushed = phase == PH_READY && (final_write ? commit_grant : persist_space);
+  assign park_valid = phase == PH_READY && !aborted && final_write && write_pending;
+  assign marker_push = phase == PH_READY && !aborted && !final_write && persist_space;
+  assign pushed = marker_push || (phase == PH_READY && !aborted && final_write && commit_grant);
 
   // Phase
   always_ff @(posedge clk) begin
@@ -110,7 +126,7 @@ module kvu_commit
     end else begin
       case (phase)
         PH_IDLE: begin
-          if (ready_vector != '0) begin
+          if (ready_vector != '0 && !restart_valid) begin
             phase <= PH_LOAD;
           end
           for (int entry = INFLIGHT_ENTRIES - 1; entry >= 0; entry--) begin
@@ -125,6 +141,8 @@ module kvu_commit
         PH_READY: begin
           if (pushed) begin
             phase <= PH_RELEASE;
+          end else if (aborted || park_valid) begin
+            phase <= PH_IDLE;
           end
         end
         default: phase <= PH_IDLE;
@@ -170,6 +188,25 @@ module kvu_commit
     end
   end
 
+  // Entry restarted by a failed write-through of its bucket
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aborted <= 1'b0;
+    end else if (phase == PH_IDLE) begin
+      aborted <= 1'b0;
+    end else if (restart_valid && restart_entry == pick) begin
+      aborted <= 1'b1;
+    end
+  end
+
+  // Write-through of the bucket still pending, from the previous cycle
+  assign pending_query_bucket = commit_bucket;
+
+  always_ff @(posedge clk) begin
+    write_pending <= pending_match;
+    pending_index <= pending_match_index;
+  end
+
   // Outcome, with the log status of a PUT (bit 0 malformed, bit 1 error)
   always_ff @(posedge clk) begin
     if (phase == PH_DECIDE) begin
@@ -195,7 +232,7 @@ module kvu_commit
   assign new_pointer = is_put ? log_ptr : '0;
   assign new_fingerprint = is_put ? fingerprint : '0;
 
-  assign commit_request = phase == PH_READY && final_write;
+  assign commit_request = phase == PH_READY && !aborted && final_write && !write_pending;
   assign commit_position = position;
   assign commit_word = {new_pointer, new_version, new_fingerprint};
   assign commit_present = present && !evict_hit;
@@ -209,6 +246,8 @@ module kvu_commit
   assign push_tag = tag;
   assign push_opcode = opcode;
   assign push_status = final_status;
+  assign push_depends = write_pending;
+  assign push_depend_index = pending_index;
 
   always_comb begin
     push_position = '0;

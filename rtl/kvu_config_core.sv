@@ -2,7 +2,8 @@
 // A request from the ring is copied into a shadow and acknowledged at once.
 // The request port then closes, the engine drains, the shadow is applied, the
 // cache tags are swept, and the port opens again. After a core reset the port
-// stays closed until the ring has sent the held values once more.
+// stays closed until the ring has sent the held values once more, and that first
+// transfer never opens the log.
 module kvu_config_core
   import kvu_pkg::*;
 (
@@ -66,6 +67,9 @@ module kvu_config_core
 
   assign capture = request_seen && !xfer_ack;
 
+  // The first transfer after a core reset counts as a refresh even when it carries a new
+  // load, because a load acknowledged just before the reset still shows its request after
+  // it. refresh_want is high from the reset until that transfer is captured.
   always_ff @(posedge clk) begin
     if (rst) begin
       xfer_ack <= 1'b0;
@@ -77,7 +81,7 @@ module kvu_config_core
         xfer_ack <= 1'b1;
         refresh_want <= 1'b0;
         pending <= 1'b1;
-        shadow_new <= xfer_new || (shadow_new && pending && state != APPLY);
+        shadow_new <= (xfer_new && !refresh_want) || (shadow_new && pending && state != APPLY);
       end else begin
         if (!request_seen) begin
           xfer_ack <= 1'b0;

@@ -2,7 +2,9 @@
 // Stage 5 matches the lookup's bucket against every valid entry through replicated bucket
 // registers and allocates the free entry picked a cycle earlier. Each entry then walks its
 // states (lookup, fill, header read, finish) until the commit unit releases it, when it
-// either passes to the head of its wait list or becomes free.
+// either passes to the head of its wait list or becomes free. A failed write-through of
+// its bucket sends the lock holder back to a lookup from slot 0, and any lookup or header
+// read it has in flight is then taken as void.
 module kvu_inflight_table
   import kvu_pkg::*;
 #(
@@ -86,6 +88,8 @@ module kvu_inflight_table
   input  logic [ENTRY_BITS-1:0] s_fill_entry,
   input  logic s_fill_way,
   input  logic wake_event,
+  input  logic [BUCKET_BITS-1:0] retired_bucket,
+  input  logic write_failed,
 
   // commit
   input  logic [SEQ_BITS-1:0] log_done_seq,
@@ -107,6 +111,10 @@ module kvu_inflight_table
   output logic commit_way,
   input  logic release_valid,
   input  logic [ENTRY_BITS-1:0] release_entry,
+  input  logic marker_push,
+  input  logic park_valid,
+  output logic restart_valid,
+  output logic [ENTRY_BITS-1:0] restart_entry,
   input  logic [INFLIGHT_ENTRIES-1:0] wait_nonempty,
   output logic handover_start,
   output logic [ENTRY_BITS-1:0] handover_entry,
@@ -157,6 +165,8 @@ module kvu_inflight_table
   logic [INFLIGHT_ENTRIES-1:0] log_done;
   logic [INFLIGHT_ENTRIES-1:0] fill_ok;
   logic [INFLIGHT_ENTRIES-1:0] fill_failed;
+  logic [INFLIGHT_ENTRIES-1:0] commit_blocked;
+  logic [INFLIGHT_ENTRIES-1:0] void_result;
 
   stored_ctx_t load_ctx;
   result_t load_result;
@@ -227,6 +237,11 @@ module kvu_inflight_table
   logic [INFLIGHT_ENTRIES-1:0] release_hit;
   logic [INFLIGHT_ENTRIES-1:0] evict_hit;
   logic [INFLIGHT_ENTRIES-1:0] update_evict_hit;
+  logic [INFLIGHT_ENTRIES-1:0] retire_hit;
+  logic [INFLIGHT_ENTRIES-1:0] restart_hit;
+  logic [INFLIGHT_ENTRIES-1:0] void_hit;
+  logic [INFLIGHT_ENTRIES-1:0] final_status;
+  logic [INFLIGHT_ENTRIES-1:0] park_hit;
   logic [INFLIGHT_ENTRIES-1:0] valid_next;
 
   always_comb begin
@@ -245,6 +260,15 @@ module kvu_inflight_table
           && s_write_set == stored[entry].bucket[SET_BITS-1:0];
       update_evict_hit[entry] = s_evict_ways[d_way]
           && s_write_set == stored[entry].bucket[SET_BITS-1:0];
+      // An entry whose marker is pushed this cycle, or that is being released, is past the
+      // failure: its marker is voided in the persist queue instead. A slot change of the
+      // bucket cannot be pushed here, because it waits for the failed write-through.
+      retire_hit[entry] = wake_event && valid[entry] && stored[entry].bucket == retired_bucket;
+      restart_hit[entry] = retire_hit[entry] && write_failed && !release_hit[entry]
+          && !(marker_push && release_entry == ENTRY_BITS'(entry));
+      void_hit[entry] = void_result[entry] || restart_hit[entry];
+      final_status[entry] = status[entry] == ST_ERROR || status[entry] == ST_RETRY_LIMIT;
+      park_hit[entry] = park_valid && release_entry == ENTRY_BITS'(entry);
       if (allocate_hit[entry]) begin
         valid_next[entry] = 1'b1;
       end else if (release_hit[entry]) begin
@@ -286,7 +310,9 @@ module kvu_inflight_table
         if (allocate_hit[entry] || handover_hit[entry] || reissue_hit[entry]) begin
           state[entry] <= ST_LOOKUP;
         end else if (update_hit[entry]) begin
-          if (d_to_reissue) begin
+          if (void_hit[entry] && !d_to_header_wait && !d_to_fill_wait) begin
+            state[entry] <= ST_REISSUE;
+          end else if (d_to_reissue) begin
             state[entry] <= ST_REISSUE;
           end else if (d_to_fill_block) begin
             state[entry] <= ST_FILL_BLOCK;
@@ -298,10 +324,16 @@ module kvu_inflight_table
             state[entry] <= ST_FINISH;
           end
         end else if (key_hit[entry]) begin
-          state[entry] <= (key_equal || key_error) ? ST_FINISH : ST_REISSUE;
+          if (key_error) begin
+            state[entry] <= ST_FINISH;
+          end else begin
+            state[entry] <= (key_equal && !void_hit[entry]) ? ST_FINISH : ST_REISSUE;
+          end
         end else if (fill_last_hit[entry]) begin
           state[entry] <= fill_fails[entry] ? ST_FINISH : ST_REISSUE;
         end else if (wake_event && state[entry] == ST_FILL_BLOCK) begin
+          state[entry] <= ST_REISSUE;
+        end else if (restart_hit[entry] && state[entry] == ST_FINISH && !final_status[entry]) begin
           state[entry] <= ST_REISSUE;
         end else if (release_hit[entry]) begin
           state[entry] <= release_waiters ? ST_WAIT_CTX : ST_FREE;
@@ -309,6 +341,47 @@ module kvu_inflight_table
       end
     end
   end
+
+  // Restart after a failed write-through
+  // A lookup granted in this cycle or still in the pipe may start past slot 0, and a header
+  // read may answer for a candidate refuted on the failed slot, so their results are void.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      void_result <= '0;
+      commit_blocked <= '0;
+    end else begin
+      for (int entry = 0; entry < INFLIGHT_ENTRIES; entry++) begin
+        if (allocate_hit[entry] || handover_hit[entry]) begin
+          void_result[entry] <= 1'b0;
+        end else if (reissue_hit[entry]) begin
+          void_result[entry] <= restart_hit[entry];
+        end else if (key_hit[entry] || (update_hit[entry] && !d_to_header_wait)) begin
+          void_result[entry] <= 1'b0;
+        end else if (restart_hit[entry]
+            && (state[entry] == ST_LOOKUP || state[entry] == ST_HEADER_WAIT)) begin
+          void_result[entry] <= 1'b1;
+        end
+
+        // A parked commit waits for the write-through of its bucket to retire
+        if (allocate_hit[entry] || handover_hit[entry] || retire_hit[entry]) begin
+          commit_blocked[entry] <= 1'b0;
+        end else if (park_hit[entry]) begin
+          commit_blocked[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    restart_entry = '0;
+    for (int entry = 0; entry < INFLIGHT_ENTRIES; entry++) begin
+      if (restart_hit[entry]) begin
+        restart_entry = restart_entry | ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  assign restart_valid = restart_hit != '0;
 
   // Log write finished: log_done_seq is 1 to 127 ahead of the entry's sequence number
   logic [SEQ_BITS-1:0] log_distance [INFLIGHT_ENTRIES];
@@ -327,8 +400,11 @@ module kvu_inflight_table
         search_from[entry] <= 4'd0;
       end else if (update_hit[entry] && d_retries_load) begin
         retries[entry] <= d_retries;
-      end else if (key_hit[entry] && !key_equal && !key_error) begin
+      end else if (key_hit[entry] && !key_equal && !key_error && !void_hit[entry]) begin
         search_from[entry] <= {1'b0, result[entry].position} + 4'd1;
+      end
+      if (restart_hit[entry]) begin
+        search_from[entry] <= 4'd0;
       end
 
       if (update_hit[entry]) begin
@@ -453,7 +529,7 @@ module kvu_inflight_table
   // Commit port
   always_comb begin
     for (int entry = 0; entry < INFLIGHT_ENTRIES; entry++) begin
-      ready_vector[entry] = state[entry] == ST_FINISH
+      ready_vector[entry] = state[entry] == ST_FINISH && !commit_blocked[entry]
           && (stored[entry].opcode != OP_PUT[1:0] || log_done[entry]);
     end
   end

@@ -236,6 +236,16 @@ module kvu_lookup
   logic persist_error_event;
   logic persist_empty;
   logic commit_busy;
+  logic [BUCKET_BITS-1:0] pending_query_bucket;
+  logic pending_match;
+  logic [$clog2(PERSIST_DEPTH)-1:0] pending_match_index;
+  logic push_depends;
+  logic [$clog2(PERSIST_DEPTH)-1:0] push_depend_index;
+  logic [BUCKET_BITS-1:0] retired_bucket;
+  logic park_valid;
+  logic marker_push;
+  logic restart_valid;
+  logic [ENTRY_BITS-1:0] restart_entry;
 
   logic wake_event;
 
@@ -466,6 +476,8 @@ module kvu_lookup
     .s_fill_entry       (s_fill_entry),
     .s_fill_way         (s_fill_way),
     .wake_event         (wake_event),
+    .retired_bucket     (retired_bucket),
+    .write_failed       (persist_error_event),
     .log_done_seq       (log_done_seq),
     .ready_vector       (ready_vector),
     .commit_entry       (commit_entry),
@@ -485,6 +497,10 @@ module kvu_lookup
     .commit_way         (entry_way),
     .release_valid      (release_valid),
     .release_entry      (release_entry),
+    .marker_push        (marker_push),
+    .park_valid         (park_valid),
+    .restart_valid      (restart_valid),
+    .restart_entry      (restart_entry),
     .wait_nonempty      (wait_nonempty),
     .handover_start     (handover_start),
     .handover_entry     (handover_entry),
@@ -601,6 +617,10 @@ module kvu_lookup
     .entry_write      (entry_write),
     .entry_present    (entry_present),
     .entry_way        (entry_way),
+    .restart_valid    (restart_valid),
+    .restart_entry    (restart_entry),
+    .park_valid       (park_valid),
+    .marker_push      (marker_push),
     .log_query_seq    (log_query_seq),
     .log_query_status (log_query_status),
     .s_evict_ways     (s_evict_ways),
@@ -612,6 +632,9 @@ module kvu_lookup
     .commit_present   (commit_present),
     .commit_way       (commit_way),
     .commit_grant     (grant_commit),
+    .pending_query_bucket(pending_query_bucket),
+    .pending_match    (pending_match),
+    .pending_match_index(pending_match_index),
     .push_valid       (push_valid),
     .push_write       (push_write),
     .push_bucket      (push_bucket),
@@ -623,6 +646,8 @@ module kvu_lookup
     .push_opcode      (push_opcode),
     .push_status      (push_status),
     .push_more        (push_more),
+    .push_depends     (push_depends),
+    .push_depend_index(push_depend_index),
     .persist_space    (persist_space),
     .release_valid    (release_valid),
     .release_entry    (release_entry),
@@ -646,10 +671,15 @@ module kvu_lookup
     .push_opcode       (push_opcode),
     .push_status       (push_status),
     .push_more         (push_more),
+    .push_depends      (push_depends),
+    .push_depend_index (push_depend_index),
     .space             (persist_space),
     .query_bucket      (r_ctx.bucket),
     .match_any         (persist_match_any),
     .match_write       (persist_match_write),
+    .commit_query_bucket(pending_query_bucket),
+    .commit_match      (pending_match),
+    .commit_match_index(pending_match_index),
     .wt_valid          (wt_valid),
     .wt_addr           (wt_addr),
     .wt_word           (wt_word),
@@ -660,6 +690,7 @@ module kvu_lookup
     .invalidate_set    (invalidate_set),
     .invalidate_grant  (grant_invalidate),
     .write_retired     (write_retired),
+    .retired_bucket    (retired_bucket),
     .direct_valid      (d_completion_valid),
     .direct_completion (d_completion),
     .new_in_flight     (new_in_flight),
@@ -671,10 +702,15 @@ module kvu_lookup
     .empty             (persist_empty)
   );
 
+  // The table base is 64-byte aligned
+  logic [5:0] table_base_low_unused;
+
+  assign table_base_low_unused = cfg_table_base[5:0];
+
   // Read beats are always taken: fills have reserved buffers and the key check never stalls
   assign r_ready = 1'b1;
 
-  // Wake-ups for fills that waited on a write-through
+  // Wake-ups for fills and commits that waited on a write-through
   always_ff @(posedge clk) begin
     if (rst) begin
       wake_event <= 1'b0;

@@ -1,8 +1,10 @@
 // Persist queue: slot write-throughs and completion markers, retired in commit order.
 // Write-throughs issue in order on one AXI ID, so their responses return in order and
 // retire the head; a marker at the head leaves as soon as it is reached. Every retired
-// entry sends its completion, and a failed write-through also asks stage 3 to clear its
-// set. A bucket CAM over the queue lets stage 5 keep a bucket's completions in order.
+// entry sends its completion. A failed write-through first has stage 3 clear its set,
+// then retires and turns the markers queued behind it on its bucket into ERROR. A bucket
+// CAM over the queue lets stage 5 keep a bucket's completions in order, and a second one
+// holds back a commit while a write-through of its bucket is pending.
 module kvu_persist_queue
   import kvu_pkg::*;
 (
@@ -23,12 +25,19 @@ module kvu_persist_queue
   input  logic [1:0] push_opcode,
   input  logic [3:0] push_status,
   input  logic push_more,
+  input  logic push_depends,
+  input  logic [$clog2(PERSIST_DEPTH)-1:0] push_depend_index,
   output logic space,
 
   // bucket CAM for stage 4
   input  logic [BUCKET_BITS-1:0] query_bucket,
   output logic match_any,
   output logic match_write,
+
+  // write-through CAM for the commit
+  input  logic [BUCKET_BITS-1:0] commit_query_bucket,
+  output logic commit_match,
+  output logic [$clog2(PERSIST_DEPTH)-1:0] commit_match_index,
 
   // write-through
   output logic wt_valid,
@@ -44,6 +53,7 @@ module kvu_persist_queue
   input  logic invalidate_grant,
 
   output logic write_retired,
+  output logic [BUCKET_BITS-1:0] retired_bucket,
 
   // completions
   input  logic direct_valid,
@@ -72,6 +82,8 @@ module kvu_persist_queue
     logic [1:0] opcode;
     logic [3:0] status;
     logic more;
+    logic depends;
+    logic [INDEX_BITS-1:0] depend_index;
   } persist_t;
 
   persist_t entries [DEPTH];
@@ -79,6 +91,7 @@ module kvu_persist_queue
   logic [DEPTH-1:0] issued;
   logic [DEPTH-1:0] responded;
   logic [DEPTH-1:0] failed;
+  logic [DEPTH-1:0] voided;
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS-1:0] issue;
@@ -103,7 +116,9 @@ module kvu_persist_queue
     tag: push_tag,
     opcode: push_opcode,
     status: push_status,
-    more: push_more
+    more: push_more,
+    depends: push_depends,
+    depend_index: push_depend_index
   };
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -144,6 +159,24 @@ module kvu_persist_queue
       end
     end
   end
+
+  // Write-through CAM for the commit
+  // A bucket has at most one write-through pending, because its next commit waits here,
+  // so the matching index is the OR of the hits.
+  logic [DEPTH-1:0] commit_hit;
+
+  always_comb begin
+    commit_match_index = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      commit_hit[index] = valid[index] && entries[index].write
+          && entries[index].bucket == commit_query_bucket;
+      if (commit_hit[index]) begin
+        commit_match_index = commit_match_index | INDEX_BITS'(index);
+      end
+    end
+  end
+
+  assign commit_match = commit_hit != '0;
 
   // Issue in order; markers are passed over
   logic issue_write;
@@ -202,15 +235,25 @@ module kvu_persist_queue
   // Retire at the head
   logic head_write;
   logic head_error;
+  logic head_void;
   logic completion_room;
   logic retire;
+  logic invalidate_done;
+  logic fail_seen;
+  logic [INDEX_BITS-1:0] fail_index;
   cpl_t retire_completion;
 
   assign head_write = entries[head].write;
   assign head_error = head_write && failed[head];
+  assign head_void = !head_write && voided[head]
+      && (entries[head].status == ST_OK || entries[head].status == ST_NOT_FOUND
+          || entries[head].status == ST_FULL);
   assign completion_room = {1'b0, completion_free} >= {2'b00, new_in_flight} + 5'd2;
+
+  // A failed write-through waits for its set invalidate, and the entry behind it waits one
+  // cycle more, for the markers to be voided.
   assign retire = valid[head] && issued[head] && (!head_write || responded[head])
-      && !direct_valid && completion_room && !(head_error && invalidate_request);
+      && !direct_valid && completion_room && (!head_error || invalidate_done) && !fail_seen;
 
   always_comb begin
     retire_completion = '0;
@@ -218,7 +261,7 @@ module kvu_persist_queue
     retire_completion.opcode = {2'b00, entries[head].opcode};
     retire_completion.status = entries[head].status;
     retire_completion.bucket = entries[head].bucket;
-    if (head_error) begin
+    if (head_error || head_void) begin
       retire_completion.status = ST_ERROR;
     end else begin
       retire_completion.position = entries[head].position;
@@ -269,27 +312,59 @@ module kvu_persist_queue
     end
   end
 
-  // Set invalidate after a failed write-through
+  // Set invalidate before a failed write-through retires
+  // Clearing the set first means every lookup that read the failed slot still found the
+  // write-through pending, so it went to an entry and not straight to a completion.
+  logic invalidate_start;
+
+  assign invalidate_start = valid[head] && head_error && responded[head]
+      && !invalidate_request && !invalidate_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       invalidate_request <= 1'b0;
-      error_event <= 1'b0;
+      invalidate_done <= 1'b0;
+      fail_seen <= 1'b0;
     end else begin
-      if (retire && head_error) begin
+      if (invalidate_start) begin
         invalidate_request <= 1'b1;
       end else if (invalidate_grant) begin
         invalidate_request <= 1'b0;
       end
-      error_event <= retire && head_error;
+      if (invalidate_grant) begin
+        invalidate_done <= 1'b1;
+      end else if (retire) begin
+        invalidate_done <= 1'b0;
+      end
+      fail_seen <= retire && head_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (retire && head_error) begin
+    if (invalidate_start) begin
       invalidate_set <= entries[head].bucket[SET_BITS-1:0];
+    end
+    if (retire) begin
+      fail_index <= head;
+    end
+    if (retire && head_write) begin
+      retired_bucket <= entries[head].bucket;
     end
   end
 
+  // Markers formed while a write-through of their bucket was pending
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (push_valid && tail == INDEX_BITS'(index)) begin
+        voided[index] <= fail_seen && push_depends && push_depend_index == fail_index;
+      end else if (fail_seen && valid[index] && entries[index].depends
+          && entries[index].depend_index == fail_index) begin
+        voided[index] <= 1'b1;
+      end
+    end
+  end
+
+  assign error_event = fail_seen;
   assign write_retired = retire && head_write;
 
   // Completion output
@@ -311,12 +386,13 @@ module kvu_persist_queue
     .free     (completion_free)
   );
 
-  // The admission credit keeps room for every stage-6 completion
+  // Completion room, response order and one pending write-through per bucket
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(output_full && (direct_valid || retire)));
       assert (!(outstanding_full && issue_send));
       assert (!(wt_resp_valid && !outstanding));
+      assert (!(push_valid && push_write && commit_match));
     end
   end
 
