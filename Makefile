@@ -36,7 +36,7 @@ bench: $(BENCH_BUILD)/Vkvu_tb
 	    args=$$(echo $$run | tr ',' ' '); \
 	    log=$(BENCH_BUILD)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
 	    timeout 120 $(BENCH_BUILD)/Vkvu_tb $$args +period_ns=1.25 > $$log 2>&1; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then pass=$$((pass+1)); echo "PASS $$run"; \
+	    if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then pass=$$((pass+1)); echo "PASS $$run"; \
 	    else fail=$$((fail+1)); echo "FAIL $$run (see $$log)"; fi; \
 	    grep -h "^FIGURE" $$log || true; \
 	done; \
