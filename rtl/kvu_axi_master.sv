@@ -268,7 +268,8 @@ module kvu_axi_master
   assign w_word = order_slot ? {{4{slot_word}}, 32'hFF << {slot_lane, 3'd0}, 1'b1} : {log_w_data, 32'hFFFF_FFFF, log_w_last};
 
   kvu_skid_buffer #(
-    .WIDTH(W_BITS)
+    .WIDTH(W_BITS),
+    .RESET_BITS(1)
   ) u_w_port (
     .clk      (clk),
     .rst      (rst),
