@@ -65,24 +65,31 @@ module kvu_config_core
     .sync_out(request_seen)
   );
 
+  logic first_after_reset;
+
   assign capture = request_seen && !xfer_ack;
 
   // The first transfer after a core reset counts as a refresh even when it carries a new
   // load, because a load acknowledged just before the reset still shows its request after
-  // it. refresh_want is high from the reset until that transfer is captured.
+  // it. refresh_want rises only once the reset has ended, so a ring load made during the
+  // reset finds no transfer pending and waits for the core, and falls when that first
+  // transfer is captured.
   always_ff @(posedge clk) begin
     if (rst) begin
       xfer_ack <= 1'b0;
-      refresh_want <= 1'b1;
+      refresh_want <= 1'b0;
+      first_after_reset <= 1'b1;
       pending <= 1'b0;
       shadow_new <= 1'b0;
     end else begin
       if (capture) begin
         xfer_ack <= 1'b1;
         refresh_want <= 1'b0;
+        first_after_reset <= 1'b0;
         pending <= 1'b1;
-        shadow_new <= (xfer_new && !refresh_want) || (shadow_new && pending && state != APPLY);
+        shadow_new <= (xfer_new && !first_after_reset) || (shadow_new && pending && state != APPLY);
       end else begin
+        refresh_want <= first_after_reset;
         if (!request_seen) begin
           xfer_ack <= 1'b0;
         end
