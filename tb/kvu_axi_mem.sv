@@ -44,13 +44,16 @@ module kvu_axi_mem
   output logic [1:0]   rresp,
   output logic         rlast,
 
-  // Injected errors, reported when their address is accepted
+  // Injected errors. Reads and log writes are reported when their address is accepted,
+  // write-throughs with their slot word when the failing response is taken.
   output logic         read_error_valid,
   output logic [1:0]   read_error_kind,
   output logic [47:0]  read_error_address,
   output logic         write_error_valid,
-  output logic [1:0]   write_error_kind,
-  output logic [47:0]  write_error_address
+  output logic [47:0]  write_error_address,
+  output logic         slot_error_valid,
+  output logic [47:0]  slot_error_address,
+  output logic [63:0]  slot_error_word
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -64,6 +67,7 @@ module kvu_axi_mem
   int log_writes_at[logic [47:0]];
   bit slot_written[logic [47:0]];
   int violations = 0;
+  int interleaved_beats = 0;
 
   // Knobs
   int unsigned aw_ready_percent = 100;
@@ -72,6 +76,7 @@ module kvu_axi_mem
   int unsigned b_valid_percent = 100;
   int unsigned r_valid_percent = 100;
   int unsigned jitter = 0;
+  bit interleave = 0;
   int unsigned error_percent[4] = '{0, 0, 0, 0};
   int error_countdown[4] = '{-1, -1, -1, -1};
 
@@ -100,9 +105,10 @@ module kvu_axi_mem
   bit early_last[$];
   kvu_axi_access b_current;
   kvu_axi_access r_current;
+  kvu_axi_access r_active[$];
   bit b_busy = 0;
-  bit r_busy = 0;
-  int r_beat = 0;
+  bit r_open = 0;
+  logic [5:0] r_open_id = '0;
   longint last_write_due[64];
   longint last_read_due[64];
 
@@ -166,7 +172,7 @@ module kvu_axi_mem
 
   function bit idle();
     return write_address_queue.size() == 0 && write_response_queue.size() == 0 && read_queue.size() == 0 &&
-           early_data.size() == 0 && !b_busy && !r_busy;
+           early_data.size() == 0 && !b_busy && r_active.size() == 0;
   endfunction
 
   // One draw per call whatever the outcome, so every simulator consumes the same numbers
@@ -200,9 +206,9 @@ module kvu_axi_mem
     early_data.delete();
     early_strobe.delete();
     early_last.delete();
+    r_active.delete();
     b_busy = 0;
-    r_busy = 0;
-    r_beat = 0;
+    r_open = 0;
     aw_waiting = 0;
     w_waiting = 0;
     ar_waiting = 0;
@@ -257,6 +263,8 @@ module kvu_axi_mem
     if (kind == ACCESS_FILL) begin
       if (araddr[5:0] != 0) violation($sformatf("fill address %h not 64-byte aligned", araddr));
       if (!in_regions(araddr, araddr + 48'd63, 0)) violation($sformatf("fill at %h outside the table", araddr));
+      if (slot_write_pending(araddr))
+        violation($sformatf("fill of %h while a write-through to it waits for its response", araddr));
     end else if (araddr[4:0] != 0) begin
       violation($sformatf("header read address %h not 32-byte aligned", araddr));
     end
@@ -272,6 +280,35 @@ module kvu_axi_mem
     last_read_due[arid] = access.due;
     read_queue.push_back(access);
     return access;
+  endfunction
+
+  // A write-through to the bucket at this address is issued and not yet answered
+  function bit slot_write_pending(logic [47:0] address);
+    foreach (write_address_queue[i])
+      if (write_address_queue[i].kind == ACCESS_SLOT_WRITE && write_address_queue[i].address[47:6] == address[47:6])
+        return 1;
+    foreach (write_response_queue[i])
+      if (write_response_queue[i].kind == ACCESS_SLOT_WRITE && write_response_queue[i].address[47:6] == address[47:6])
+        return 1;
+    return b_busy && b_current.kind == ACCESS_SLOT_WRITE && b_current.address[47:6] == address[47:6];
+  endfunction
+
+  // Due bursts join the interleaved ones, at most one per ID and in order within an ID
+  function void start_due_reads();
+    bit blocked;
+    int i;
+    i = 0;
+    while (i < read_queue.size()) begin
+      blocked = read_queue[i].due > cycle + 1;
+      foreach (r_active[j]) if (r_active[j].id == read_queue[i].id) blocked = 1;
+      for (int j = 0; j < i; j++) if (read_queue[j].id == read_queue[i].id) blocked = 1;
+      if (blocked) begin
+        i++;
+      end else begin
+        r_active.push_back(read_queue[i]);
+        read_queue.delete(i);
+      end
+    end
   endfunction
 
   function void take_write_beat();
@@ -353,9 +390,11 @@ module kvu_axi_mem
     kvu_axi_access access;
     bit b_offer;
     bit r_offer;
+    int pick;
     cycle <= cycle + 1;
     read_error_valid <= 1'b0;
     write_error_valid <= 1'b0;
+    slot_error_valid <= 1'b0;
     if (!rst_n) begin
       clear();
       awready <= 1'b0;
@@ -371,8 +410,9 @@ module kvu_axi_mem
       rresp <= '0;
       read_error_kind <= '0;
       read_error_address <= '0;
-      write_error_kind <= '0;
       write_error_address <= '0;
+      slot_error_address <= '0;
+      slot_error_word <= '0;
     end else begin
       // Stability of the engine's valid channels
       if (aw_waiting && (!awvalid || {awid, awaddr, awlen, awsize, awburst} != aw_held))
@@ -388,12 +428,12 @@ module kvu_axi_mem
       w_held = {wdata, wstrb, wlast};
       ar_held = {arid, araddr, arlen, arsize, arburst};
 
-      // Address and data
+      // Address and data. Every burst in the address queue still lacks data here.
+      if (wvalid && write_address_queue.size() == 0) violation("W beat presented ahead of its address handshake");
       if (awvalid && awready) begin
         access = accept_write_address();
-        if (access.fail) begin
+        if (access.fail && access.kind == ACCESS_LOG_WRITE) begin
           write_error_valid <= 1'b1;
-          write_error_kind <= 2'(access.kind);
           write_error_address <= access.address;
         end
       end
@@ -411,6 +451,11 @@ module kvu_axi_mem
       // Write responses
       if (bvalid && bready) begin
         commit_write(b_current);
+        if (b_current.fail && b_current.kind == ACCESS_SLOT_WRITE) begin
+          slot_error_valid <= 1'b1;
+          slot_error_address <= b_current.address;
+          slot_error_word <= b_current.data[0][64 * b_current.address[4:3] +: 64];
+        end
         b_busy = 0;
       end
       b_offer = draw(b_valid_percent);
@@ -431,29 +476,37 @@ module kvu_axi_mem
         bvalid <= 1'b0;
       end
 
-      // Read data, one burst at a time
+      // Read data, one burst at a time unless interleave is set
       if (rvalid && rready) begin
-        r_beat++;
-        if (r_beat > int'(r_current.length)) begin
-          r_busy = 0;
-          r_beat = 0;
+        if (r_open && rid != r_open_id) interleaved_beats++;
+        r_open = !rlast;
+        r_open_id = rid;
+        r_current.sent++;
+        if (r_current.sent > int'(r_current.length)) begin
+          chosen = -1;
+          foreach (r_active[i]) if (r_active[i] == r_current) chosen = i;
+          r_active.delete(chosen);
         end
       end
       if (!(rvalid && !rready)) begin
-        if (!r_busy) begin
+        pick = 0;
+        if (interleave) begin
+          pick = int'(random.below(1024));
+          start_due_reads();
+        end else if (r_active.size() == 0) begin
           chosen = due_index(read_queue);
           if (chosen >= 0) begin
-            r_current = read_queue[chosen];
+            r_active.push_back(read_queue[chosen]);
             read_queue.delete(chosen);
-            r_busy = 1;
           end
         end
-        if (r_busy && r_offer) begin
+        if (r_active.size() > 0 && r_offer) begin
+          r_current = r_active[pick % r_active.size()];
           rvalid <= 1'b1;
           rid <= r_current.id;
-          rdata <= r_current.data[r_beat];
+          rdata <= r_current.data[r_current.sent];
           rresp <= r_current.fail ? RESP_SLVERR : RESP_OKAY;
-          rlast <= (r_beat == int'(r_current.length));
+          rlast <= (r_current.sent == int'(r_current.length));
         end else begin
           rvalid <= 1'b0;
         end

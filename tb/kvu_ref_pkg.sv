@@ -328,8 +328,8 @@ package kvu_ref_pkg;
       end else if (request.opcode != OP_PUT) begin
         if (request.length != 0 || !header_last) request.reject_status = ST_MALFORMED;
         else request.ordered = 1;
-      end else if (request.length > MAX_VALUE_BYTES || (header_last && request.length != 0)) begin
-        // A PUT header that carries tlast but announces value beats is malformed at the header
+      end else if (request.length > MAX_VALUE_BYTES || (header_last != (request.length == 0))) begin
+        // The header's tlast must match the length: set for an empty value, clear for any other
         request.reject_status = ST_MALFORMED;
       end else if (!log_open) begin
         request.reject_status = (beats_after != request.value_beats()) ? ST_MALFORMED : ST_FULL;
@@ -443,6 +443,7 @@ package kvu_ref_pkg;
     bit fail;
     longint accepted;
     longint due;
+    int sent;
     logic [255:0] data[$];
     logic [31:0] strobe[$];
 
@@ -454,6 +455,7 @@ package kvu_ref_pkg;
       accepted = 0;
       fail = 0;
       due = 0;
+      sent = 0;
     endfunction
 
     function void setup(logic [5:0] id, logic [47:0] address, logic [7:0] length, int kind, longint accepted);

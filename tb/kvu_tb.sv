@@ -85,8 +85,10 @@ module kvu_tb;
   logic [1:0] read_error_kind;
   logic [47:0] read_error_address;
   logic write_error_valid;
-  logic [1:0] write_error_kind;
   logic [47:0] write_error_address;
+  logic slot_error_valid;
+  logic [47:0] slot_error_address;
+  logic [63:0] slot_error_word;
 
   kvu_engine dut (
     .clk(clk),
@@ -174,8 +176,10 @@ module kvu_tb;
     .read_error_kind(read_error_kind),
     .read_error_address(read_error_address),
     .write_error_valid(write_error_valid),
-    .write_error_kind(write_error_kind),
-    .write_error_address(write_error_address)
+    .write_error_address(write_error_address),
+    .slot_error_valid(slot_error_valid),
+    .slot_error_address(slot_error_address),
+    .slot_error_word(slot_error_word)
   );
 
   // Run state
@@ -218,7 +222,8 @@ module kvu_tb;
   kvu_request rejects[$];
   int error_credit[logic [47:0]];
   int malformed_lookups[logic [47:0]];
-  bit slot_error_seen[logic [47:0]];
+  logic [47:0] failed_write_address[$];
+  logic [63:0] failed_write_word[$];
   completion_t completed[logic [15:0]];
   logic [39:0] skipped_pointers[$];
   bit retry_limit_allowed = 0;
@@ -324,6 +329,7 @@ module kvu_tb;
     completion_t expected;
     kvu_request request;
     bit writes;
+    bit slot_failed;
     logic [47:0] address;
     logic [63:0] word;
     got = completion_t'(data);
@@ -350,15 +356,18 @@ module kvu_tb;
 
     // Expected outcome, or an error or retry limit that the run allows
     expected = model.predict(request, writes, address, word);
-    if (request.ordered && !request.beat_count_wrong && got.status == ST_ERROR && request.may_fail) begin
-      expected = model.failure(request, ST_ERROR);
-      writes = 0;
-    end else if (request.ordered && !request.beat_count_wrong && got.status == ST_ERROR &&
-        (request.must_fail || (error_credit.exists(request.bucket_address) && error_credit[request.bucket_address] > 0))) begin
-      expected = model.failure(request, ST_ERROR);
-      writes = 0;
-      if (!request.must_fail) error_credit[request.bucket_address]--;
-      if (slot_error_seen.exists(request.bucket_address)) after_slot_error(request.bucket_address);
+    if (request.ordered && !request.beat_count_wrong && got.status == ST_ERROR) begin
+      slot_failed = 0;
+      if (writes) slot_failed = take_failed_write(address, word);
+      if (slot_failed || request.must_fail || request.may_fail) begin
+        expected = model.failure(request, ST_ERROR);
+        writes = 0;
+      end else if (error_credit.exists(request.bucket_address) && error_credit[request.bucket_address] > 0) begin
+        expected = model.failure(request, ST_ERROR);
+        writes = 0;
+        error_credit[request.bucket_address]--;
+      end
+      if (slot_failed) after_slot_error(request.bucket_address);
     end else if (request.beat_count_wrong && got.status == ST_ERROR && error_credit.exists(request.bucket_address) &&
                  error_credit[request.bucket_address] > 0) begin
       // A PUT with a wrong beat count whose lookup met an AXI error may report either
@@ -394,35 +403,40 @@ module kvu_tb;
     kvu_bucket_order order;
     order = orders[bucket];
     foreach (order.pending[i]) order.pending[i].may_fail = 1;
-    if (error_credit[bucket] == 0) slot_error_seen.delete(bucket);
   endfunction
 
-  // An injected AXI error belongs to one request or to the open requests of one bucket
+  // A failed write-through belongs to the update that would have written exactly this word
+  function bit take_failed_write(logic [47:0] address, logic [63:0] word);
+    foreach (failed_write_address[i]) begin
+      if (failed_write_address[i] == address && failed_write_word[i] == word) begin
+        failed_write_address.delete(i);
+        failed_write_word.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // An injected read error belongs to the open requests of one bucket, a log write error to one PUT
   function void attribute_error(int kind, logic [47:0] address);
     logic [39:0] pointer;
     logic [47:0] bucket;
     pointer = address[44:5];
     if (verbose) $display("[%0d] injected error kind %0d at %h", cycle, kind, address);
-    case (kind)
-      ACCESS_LOG_WRITE: begin
-        if (model.record_tag.exists(pointer) && outstanding.exists(model.record_tag[pointer]))
-          outstanding[model.record_tag[pointer]].must_fail = 1;
-        else fail($sformatf("log write error at %h matches no open PUT", address));
-        return;
-      end
-      ACCESS_HEADER_READ: begin
-        if (!model.record_bucket.exists(pointer)) begin
-          fail($sformatf("header read at %h of no known record", address));
-          return;
-        end
-        bucket = model.record_bucket[pointer];
-      end
-      ACCESS_FILL: bucket = address;
-      default: begin
-        bucket = {address[47:6], 6'd0};
-        slot_error_seen[bucket] = 1;
-      end
-    endcase
+    if (kind == ACCESS_LOG_WRITE) begin
+      if (model.record_tag.exists(pointer) && outstanding.exists(model.record_tag[pointer]))
+        outstanding[model.record_tag[pointer]].must_fail = 1;
+      else fail($sformatf("log write error at %h matches no open PUT", address));
+      return;
+    end
+    if (kind == ACCESS_FILL) begin
+      bucket = address;
+    end else if (model.record_bucket.exists(pointer)) begin
+      bucket = model.record_bucket[pointer];
+    end else begin
+      fail($sformatf("header read at %h of no known record", address));
+      return;
+    end
     if (error_credit.exists(bucket)) error_credit[bucket]++;
     else error_credit[bucket] = 1;
   endfunction
@@ -455,7 +469,8 @@ module kvu_tb;
     rejects.delete();
     error_credit.delete();
     malformed_lookups.delete();
-    slot_error_seen.delete();
+    failed_write_address.delete();
+    failed_write_word.delete();
     model.core_reset();
   endfunction
 
@@ -536,7 +551,12 @@ module kvu_tb;
   // Injected errors
   always @(posedge clk) begin
     if (rst_n && read_error_valid) attribute_error(int'(read_error_kind), read_error_address);
-    if (rst_n && write_error_valid) attribute_error(int'(write_error_kind), write_error_address);
+    if (rst_n && write_error_valid) attribute_error(ACCESS_LOG_WRITE, write_error_address);
+    if (rst_n && slot_error_valid) begin
+      if (verbose) $display("[%0d] failed write-through of %h at %h", cycle, slot_error_word, slot_error_address);
+      failed_write_address.push_back(slot_error_address);
+      failed_write_word.push_back(slot_error_word);
+    end
   end
 
   // Ports in reset, unknown controls, header read latency, stalls
@@ -560,6 +580,7 @@ module kvu_tb;
       if (running_age > 4 && $isunknown({req_tready, cpl_tvalid, m_axi_awvalid, m_axi_wvalid, m_axi_bready,
                                           m_axi_arvalid, m_axi_rready}))
         fail("control output unknown after reset");
+      if (running_age > 4 && m_axi_rready !== 1'b1) fail("m_axi_rready low while the core runs");
     end
     if (ready_watch && rst_n && req_tready === 1'b1) begin
       ready_rise = cycle;
@@ -1262,7 +1283,7 @@ module kvu_tb;
     expect_status("PUT at the end of the log", completion, ST_FULL);
   endtask
 
-  // A core reset, a ring reset and ring loads, each in mid-traffic
+  // Core resets, ring resets and ring loads in mid-traffic, alone and overlapping
   task automatic test_resets();
     ring_config_t configuration;
     ring_config_t moved;
@@ -1279,8 +1300,8 @@ module kvu_tb;
     // Core reset alone in mid-traffic, after which the log stays closed
     send_random(300, 2);
     wait_cycles(500);
-    ready_watch = 1;
     core_reset(12);
+    ready_watch = 1;
     request = new_request(OP_PUT, key_pool[0], 128, 0);
     send(request);
     released = cycle;
@@ -1347,7 +1368,8 @@ module kvu_tb;
     send_random(100, 2);
     wait_idle();
 
-    // A load during a drain held by cpl_tready low, and a second load while the first is pending
+    // A load during a drain held by cpl_tready low, a second load while the first is pending,
+    // and a third one taken during the same drain
     completion_hold = 1;
     for (int i = 0; i < 8; i++) send(new_request(OP_PUT, key_pool[i], 64, 0));
     for (int i = 0; i < 12; i++) send(new_request(OP_GET, key_pool[i + 8], 0, 0));
@@ -1357,11 +1379,17 @@ module kvu_tb;
     configuration.log_base = LOG_BASE + 48'h0300_0000;
     configuration.log_limit = configuration.log_base + LOG_BYTES;
     ring_write(configuration, 2);
-    model.apply_load(configuration);
-    add_regions(configuration);
     ring_shift({2'b00, configuration});
     if (ring_readback[223] !== 1'b1) fail("a load while one is pending was not flagged as ignored");
     if (ring_readback[221:0] !== configuration) fail("ring read-back after the ignored load differs");
+
+    // The third load brings back the applied bounds. It replaces the shadow that is not yet applied,
+    // so the log keeps its tail. Applying both in turn would restart the tail over live records.
+    ring_write(moved);
+    ring_shift({2'b00, moved});
+    if (ring_readback[223] !== 1'b0) fail("a load during the drain was flagged as ignored");
+    if (ring_readback[221:0] !== moved) fail("ring read-back after the load during the drain differs");
+    model.apply_load(moved);
     request = new_request(OP_PUT, key_pool[30], 128, 0);
     send(request);
     driver_enabled = 1;
@@ -1370,9 +1398,71 @@ module kvu_tb;
     completion_hold = 0;
     wait_idle();
     if (completed[request.tag].status != ST_OK) fail("PUT after the drained load was not OK");
+    driver_enabled = 0;
     ring_write(configuration);
+    model.apply_load(configuration);
+    add_regions(configuration);
     ring_shift({2'b00, configuration});
     if (ring_readback[223] !== 1'b0) fail("a load with none pending was flagged as ignored");
+    driver_enabled = 1;
+    send_random(200, 2);
+    wait_idle();
+
+    // A load made during a core reset waits for the core. The core applies it as its refresh,
+    // so the new table is used at once and the log stays closed until the next load.
+    moved = configuration;
+    moved.table_base = TABLE_BASE + 48'h0200_0000;
+    moved.log_base = LOG_BASE + 48'h0400_0000;
+    moved.log_limit = moved.log_base + LOG_BYTES;
+    send_random(200, 2);
+    wait_cycles(300);
+    fork
+      core_reset(2200);
+      begin
+        @(negedge rst_n);
+        ring_write(moved);
+        ring_shift({2'b00, moved});
+      end
+    join
+    if (ring_readback[221:0] !== moved) fail("ring read-back after the load during the core reset differs");
+
+    // An ignored load leaves the old values held, and the model follows, so later checks stay meaningful
+    if (ring_readback[223] !== 1'b0) fail("a load during the core reset was ignored");
+    else model.held = moved;
+    model.core_reset();
+    add_regions(moved);
+    request = new_request(OP_PUT, key_pool[0], 32, 0);
+    send(request);
+    send(new_request(OP_GET, key_pool[1], 0, 0));
+    send(new_request(OP_DELETE, key_pool[2], 0, 0));
+    wait_idle();
+    if (completed[request.tag].status != ST_FULL) fail("PUT after a core reset with a load in it was not FULL");
+    configure(moved);
+    send_random(200, 2);
+    wait_idle();
+
+    // A core reset inside a ring reset: the core waits for the ring, then fetches the defaults
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    model.ring_reset();
+    core_reset(12);
+    add_regions(default_config());
+    request = new_request(OP_PUT, key_pool[3], 0, 0);
+    send(request);
+    send(new_request(OP_GET, key_pool[4], 0, 0));
+    ready_watch = 1;
+    wait_cycles(400);
+    if (!ready_watch) fail("req_tready rose while the ring was in reset");
+    @(negedge ring_clk);
+    #(ring_period_ns * 0.2);
+    ring_rst_n = 1'b1;
+    released = cycle;
+    wait_idle();
+    $display("resets: req_tready rose %0d cycles after the ring reset ended", ready_rise - released);
+    if (completed[request.tag].status != ST_FULL) fail("PUT under the default configuration was not FULL");
+    moved.log_base = LOG_BASE + 48'h0500_0000;
+    moved.log_limit = moved.log_base + LOG_BYTES;
+    configure(moved);
     send_random(200, 2);
     wait_idle();
   endtask
@@ -1456,7 +1546,8 @@ module kvu_tb;
     wait_idle();
   endtask
 
-  // Random traffic. Odd seeds crowd a few cache sets, even seeds use a tiny table with colliding keys.
+  // Random traffic. Odd seeds crowd a few cache sets and fail some reads, even seeds use a tiny
+  // table with colliding keys and fail some writes.
   task automatic test_random();
     ring_config_t configuration;
     logic [127:0] key;
@@ -1476,8 +1567,11 @@ module kvu_tb;
       key = key_pool[0];
       model.hash(key, bucket, fingerprint);
       for (int i = 0; i < 6; i++) key_pool.push_back(find_key('1, bucket, 1, fingerprint));
+      u_mem.error_percent[ACCESS_LOG_WRITE] = 1;
+      u_mem.error_percent[ACCESS_SLOT_WRITE] = 1;
     end
     u_mem.reseed(64'(seed) * 64'd7919);
+    u_mem.interleave = 1;
     u_mem.aw_ready_percent = 70;
     u_mem.w_ready_percent = 70;
     u_mem.ar_ready_percent = 70;
@@ -1495,8 +1589,9 @@ module kvu_tb;
     model.apply_load(configuration);
     send_random(1200, 3);
     wait_idle();
-    u_mem.error_percent[ACCESS_FILL] = 0;
-    u_mem.error_percent[ACCESS_HEADER_READ] = 0;
+    foreach (u_mem.error_percent[kind]) u_mem.error_percent[kind] = 0;
+    $display("random: %0d read beats interleaved with an unfinished burst", u_mem.interleaved_beats);
+    if (seed % 2 == 1 && u_mem.interleaved_beats == 0) fail("no fill data was interleaved between IDs");
   endtask
 
   // Header read of a cache hit within nine cycles, and the GET hit latency
@@ -1734,6 +1829,9 @@ module kvu_tb;
       if (error_credit[bucket] > (malformed_lookups.exists(bucket) ? malformed_lookups[bucket] : 0))
         fail($sformatf("injected error at bucket %h gave no ERROR completion", bucket));
     end
+    foreach (failed_write_address[i])
+      fail($sformatf("failed write-through of %h at %h gave no ERROR completion", failed_write_word[i],
+                     failed_write_address[i]));
     foreach (model.slots[address]) begin
       word = u_mem.peek_word(address);
       if (word !== model.slots[address])
