@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include model/murphi/model.mk
 
 BENCH_BUILD = build/bench

@@ -143,6 +143,46 @@ for {set position 0} {$position < 8} {incr position} {
 }
 judge [expr {![llength $bad_pairs]}] "slot SRAMs in facing pairs, way 0 mirrored and way 1 unmirrored ([llength $bad_pairs] wrong[examples $bad_pairs])"
 
+# SRAMs on the track grid
+# Each origin lies on the SRAM grid in y, and each signal pin is centred on an M4 track and crossed
+# by an M3 and an M5 track, or the router finds no access point on it.
+proc track_lines {layer_name axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]
+}
+proc crosses_track {low high tracks} {
+    lassign $tracks origin step
+    set first [expr {$origin + int(ceil(double($low - $origin) / $step)) * $step}]
+    expr {$first <= $high}
+}
+set m4_rows [track_lines M4 y]
+set m3_columns [track_lines M3 x]
+set m5_columns [track_lines M5 x]
+set grid_step [expr {round($macro_grid_y * $dbu)}]
+set off_grid {}
+set off_track {}
+set pin_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [$inst getOrigin] origin_x origin_y
+    if {$origin_y % $grid_step} { lappend off_grid [format "%s y %.3f" [$inst getName] [um $origin_y]] }
+    set missed 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        incr pin_count
+        set box [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($centre - [lindex $m4_rows 0]) % [lindex $m4_rows 1]
+            || ![crosses_track [$box xMin] [$box xMax] $m3_columns]
+            || ![crosses_track [$box xMin] [$box xMax] $m5_columns]} { incr missed }
+    }
+    if {$missed} { lappend off_track "[$inst getName] ($missed pins)" }
+}
+judge [expr {![llength $off_grid]}] "SRAM origins on the $macro_grid_y um grid in y ([llength $off_grid] off[examples $off_grid])"
+judge [expr {![llength $off_track] && $pin_count > 0}] \
+    "SRAM signal pins on M4 tracks and crossed by M3 and M5 tracks ($pin_count pins, [llength $off_track] SRAMs off[examples $off_track])"
+
 # Signal layers
 set low [[[ord::get_db_tech] findLayer $signal_layer_min] getRoutingLevel]
 set high [[[ord::get_db_tech] findLayer $signal_layer_max] getRoutingLevel]
