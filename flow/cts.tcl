@@ -156,8 +156,40 @@ foreach item $sram_buffers {
         best_tap $buffer $pin_name [concat $near $far] $target
     }
 }
+
+# The northeast SRAMs still came out about 20 ps ahead instead of 40 after the far taps, because
+# every early trunk net lies beyond the keep-out. An SRAM left over 8 ps late gets a larger buffer,
+# which drives a long wire from an earlier tap three times the reach away, and the buffer and tap
+# with the best arrival are kept.
+set strong_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set target [expr {[register_mean clk func_ff] - $sram_lead}]
+foreach item $sram_buffers {
+    lassign $item pin_name buffer near far
+    set arrival [clock_arrival $pin_name func_ff]
+    if {$arrival - $target <= 8.0} continue
+    set box [[[$block findInst [string range $pin_name 0 end-4]] findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distant [tap_candidates $taps $x $y [expr {3 * $sram_reach * $dbu}] [expr {$target - 2 * $sram_path_delay}] 6]
+    set best [list [expr {abs($arrival - $target)}] [[$buffer getMaster] getName] [[$buffer findITerm A] getNet]]
+    foreach master_name $strong_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master_name]
+        set error [best_tap $buffer $pin_name [concat $far $distant] $target]
+        if {$error < [lindex $best 0]} {
+            set best [list $error $master_name [[$buffer findITerm A] getNet]]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $best 2]
+    puts [format "cts: %s now %.1f ps off the target with %s" $pin_name [lindex $best 0] [lindex $best 1]]
+}
 estimate_parasitics -placement
 set_dont_touch [lmap item $sram_buffers { [lindex $item 1] getName }]
+
+# Scan chains again, leaf by leaf, before hold repair
+source flow/restitch.tcl
+estimate_parasitics -placement
 
 # Repair
 # Setup first, then hold in all four scenes. Shift mode turns the scan inputs on, so its short

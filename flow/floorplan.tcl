@@ -43,8 +43,8 @@ proc master_size {master_name} {
 # Outline
 # The die is a 3:2 rectangle whose free core area (outside macros, halos and the keep-out) holds the
 # cells at the target utilization. Solve for the height by bisection, then snap to rows and sites.
-# The slot rows and the lower staging SRAM stand flush with the core edge, so their outer halo lies
-# outside the core and is not taken from the free area.
+# The slot rows and the lower staging SRAM stand within a grid step of the core edge, so their
+# outer halo lies outside the rows and is not taken from the free area.
 lassign [master_size $slot_master] slot_width slot_height
 lassign [master_size $wide_master] wide_width wide_height
 set outer_halo_area [expr {(16 * ($slot_width + 2 * $macro_halo) + ($wide_width + 2 * $macro_halo)) * $macro_halo}]
@@ -63,6 +63,17 @@ while {$high - $low > 0.001} {
     if {[free_area $middle] < $needed} { set low $middle } else { set high $middle }
 }
 set core_height [snap_up [expr {$high - 2 * $core_margin}] $row_height]
+
+# The north slots stand on the SRAM grid just below the core top. Rows are added until the gap
+# above them is under a halo, or a strip of rows too thin for real logic is left over them.
+proc grid_gap {core_height} {
+    global core_margin slot_height macro_grid_y
+    set top [expr {$core_margin + $core_height - $slot_height}]
+    expr {$top - [snap_down $top $macro_grid_y]}
+}
+while {[grid_gap $core_height] >= $macro_halo} {
+    set core_height [expr {$core_height + $row_height}]
+}
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_width [snap_up [expr {$aspect_ratio * $die_height - 2 * $core_margin}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -99,11 +110,47 @@ proc macros_of {master_name} {
     }
     lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $found
 }
+# Track lines of a layer across one axis, as origin and step in database units
+proc track_lines {layer_name axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]
+}
+proc crosses_track {low high tracks} {
+    lassign $tracks origin step
+    set first [expr {$origin + int(ceil(double($low - $origin) / $step)) * $step}]
+    expr {$first <= $high}
+}
+
+# x span of the pin column of a placed SRAM; every signal pin shares it
+proc pin_column {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        return [list [$box xMin] [$box xMax]]
+    }
+}
+
+# An SRAM goes on the site grid in x and on the SRAM grid in y, inside the core. Its pins are M4
+# bars on one edge, which the grid in y puts on M4 tracks. In x it is then moved by up to eight
+# sites until the pin column also crosses an M3 and an M5 track, so that pins can be reached by a
+# via as well as along M4.
 proc put_macro {inst x y orientation} {
-    global site_width row_height core_left core_bottom
+    global site_width macro_grid_y core_left core_bottom core_top dbu
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {round($y / $macro_grid_y) * $macro_grid_y}]
+    while {$y < $core_bottom - 1e-6} { set y [expr {$y + $macro_grid_y}] }
+    while {$y + $height > $core_top + 1e-6} { set y [expr {$y - $macro_grid_y}] }
     set x [expr {$core_left + [snap_down [expr {$x - $core_left}] $site_width]}]
-    set y [expr {$core_bottom + [snap_down [expr {$y - $core_bottom}] $row_height]}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+    set vertical [list [track_lines M3 x] [track_lines M5 x]]
+    foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+        set shifted [expr {$x + $step * $site_width}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $shifted $y] -orientation $orientation -exact
+        lassign [pin_column $inst] low high
+        if {[crosses_track $low $high [lindex $vertical 0]] && [crosses_track $low $high [lindex $vertical 1]]} break
+    }
     $inst setPlacementStatus FIRM
 }
 
@@ -133,7 +180,7 @@ set staging_x [expr {$core_right - $east_logic - $wide_width}]
 set staging_y $core_bottom
 foreach inst $staging {
     put_macro $inst $staging_x $staging_y MY
-    set staging_y [expr {$staging_y + $wide_height + 2 * $macro_halo + 1.0}]
+    set staging_y [snap_up [expr {[[$inst getBBox] yMax] / double($dbu) + 2 * $macro_halo + 1.0}] $macro_grid_y]
 }
 if {$staging_y - $macro_halo > $keepout_bottom} { error "staging SRAMs reach the keep-out" }
 
@@ -156,15 +203,17 @@ dict for {position ways} $slots {
 # Middle band: the tag SRAMs face each other at the centre, the retry queue sits at the west end
 set band_bottom [expr {$core_bottom + $slot_height + $macro_halo}]
 set band_top [expr {$core_top - $slot_height - $macro_halo}]
-set tag_x [expr {($row_left + $row_right) / 2 - $tag_width - $compare_channel / 2}]
+set tag_x [expr {($row_left + $row_right) / 2 - $tag_width - $tag_channel / 2}]
 set tag_y [expr {($band_bottom + $band_top - $tag_height) / 2}]
 put_macro [lindex $tags 0] $tag_x $tag_y MY
-put_macro [lindex $tags 1] [expr {$tag_x + $tag_width + $compare_channel}] $tag_y R0
+put_macro [lindex $tags 1] [expr {$tag_x + $tag_width + $tag_channel}] $tag_y R0
 put_macro $retry_inst [expr {$core_left + $west_logic}] [expr {($band_bottom + $band_top - $wide_height) / 2}] MY
 
 # Rows and taps
-# Rows are cut around the halos, and end at the keep-out's west edge. The row just below the keep-out
-# ends there too, because its upper rail would otherwise run into the blocked metal. Taps go every
+# Rows are cut around the halos, and end one site short of the keep-out's west edge. The row just
+# below the keep-out ends there too, because its upper rail would otherwise run into the blocked
+# metal. Rails that end right at the edge break the M2 end-of-line keep-out (25 nm) at the corner of
+# the obstruction, hence the spare site. Taps go every
 # tap_distance in a checkerboard, which leaves every cell within half that distance of a tap along
 # each well.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
@@ -176,7 +225,7 @@ foreach row [$block getRows] {
 foreach row $keepout_rows {
     set box [$row getBBox]
     set name [$row getName]
-    set site_count [expr {([lindex $keepout_box 0] - [$box xMin]) / [[$row getSite] getWidth]}]
+    set site_count [expr {([lindex $keepout_box 0] - [$box xMin]) / [[$row getSite] getWidth] - 1}]
     set origin [$row getOrigin]
     set orient [$row getOrient]
     set site_object [$row getSite]

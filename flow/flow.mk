@@ -37,7 +37,7 @@ $(eval $(call flow_stage,stitch,flow/stitch.tcl,$(FLOW_BUILD)/scan.odb))
 $(eval $(call flow_stage,place,flow/place.tcl,$(FLOW_BUILD)/stitch.odb constraints/kvu_engine_func.sdc))
 
 CONSTRAINTS = constraints/kvu_engine_func.sdc constraints/kvu_engine_shift.sdc
-$(eval $(call flow_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/place.odb flow/scenes.tcl $(CONSTRAINTS)))
+$(eval $(call flow_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/place.odb flow/scenes.tcl flow/restitch.tcl $(CONSTRAINTS)))
 $(eval $(call flow_stage,route,flow/route.tcl,$(FLOW_BUILD)/cts.odb flow/scenes.tcl $(CONSTRAINTS)))
 $(eval $(call flow_stage,final,flow/finish.tcl,$(FLOW_BUILD)/route.odb flow/scenes.tcl $(CONSTRAINTS)))
 

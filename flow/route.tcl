@@ -33,17 +33,18 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 5
 detailed_placement
+
+# The incremental route leaves the first route's congestion markers in place and writes them into
+# its own report even where it ends clean, so they are dropped first and only new ones are counted.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 file delete $report_dir/route_congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 puts "route: [expr {[llength [$block getInsts]] - $before_repair}] cells added on global routes"
 
 # No overflow goes on to detailed routing. ROUTE_ALLOW_OVERFLOW=1 lets a diagnostic run go on.
-set overflow 0
-if {[file exists $report_dir/route_congestion_repair.rpt]} {
-    set handle [open $report_dir/route_congestion_repair.rpt]
-    set overflow [regexp -all {violation type} [read $handle]]
-    close $handle
-}
+set markers [$block findMarkerCategory "Global route"]
+set overflow [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 if {$overflow} {
     set message "global route left $overflow congested gcells (route_congestion_repair.rpt)"
     if {![info exists ::env(ROUTE_ALLOW_OVERFLOW)] || !$::env(ROUTE_ALLOW_OVERFLOW)} { error $message }
@@ -67,7 +68,8 @@ check_antennas -report_file $report_dir/route_antennas.txt
 write_db $build_dir/route.odb
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $rcx_rules
+# Without -for_timing the timer keeps its estimates until a SPEF is read back.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 set handle [open $report_dir/route_timing.txt w]
 puts $handle [scene_slacks]
 close $handle

@@ -69,12 +69,22 @@ set keepout_fraction 0.2
 set macro_halo 1.0
 
 # Gap between the SRAMs of a slot pair. It holds the 128 read-data flops, the fingerprint compare
-# and their hold buffers at about 60% density, and is a whole number of sites (130).
+# and their hold buffers at about 60% density. The floorplan may widen or narrow it by a few sites to
+# put the pins on tracks.
 set compare_channel 7.02
 
+# The tag pair's channel also carries the slot buses that cross the middle band between the north
+# and south rows, which overflowed the horizontal layers at 7.02 um.
+set tag_channel 10.8
+
+# SRAM origins sit on a grid of 2.16 um in y, the least common multiple of the 0.27 um rows and the
+# 0.048 um M4 tracks, so that every SRAM pin lies on an M4 track.
+set macro_grid_y 2.16
+
 # Logic strips between the core edge and the SRAMs: AXI port logic east of the staging SRAMs, and at
-# least this much for ingress and completion west of the slot rows
-set east_logic 12.0
+# least this much for ingress and completion west of the slot rows. The east strip takes both the
+# staging SRAMs' pins and the AXI pins, and at 12 um it ran at up to 136% of the router's room.
+set east_logic 16.0
 set west_logic 12.0
 set row_height 0.27
 set site_width 0.054

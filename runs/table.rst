@@ -12,4 +12,12 @@ Run                  Stage reached        WNS ps    TNS ps    Hold ps     Overfl
 ``runs/route.rst``   global route, then   +21.0     0         +5.0        2 tracks     none   38,091
                      DRT-0073 on every                        (estimate)  (after
                      SRAM pin                                             repair)
+``runs/route.rst``   GDS (run A),         +78.5     0         +9.2        0            0      38,122
+                     extracted wires
+``runs/route.rst``   global route (run    +28.8     0         +8.4        1 gcell      none   n/a
+                     B), after the tree
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
+
+Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's
+detailed route counted no violation, and the final check of the router listed one end-of-line marker
+at the keep-out, which run B's floorplan removes.
