@@ -49,6 +49,7 @@ CI_STEPS = ci-signoff ci-place ci-floorplan ci-equiv ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
+	@mkdir -p build
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1; then pass=$$((pass+1)); echo "PASS $$step"; \
