@@ -20,6 +20,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets"
 	@echo "make early          early sign-off on the placed design"
 	@echo "make equiv          equivalence of the placed netlist with the RTL"
+	@echo "make signoff        layout to GDS, own checks and the whole sign-off run"
 	@echo "make ci             what continuous integration runs"
 
 # Testbench
@@ -68,3 +69,21 @@ ci-floorplan: check-floorplan
 ci-equiv: equiv
 
 ci-early: early
+
+# Sign-off: the layout rebuilt to GDS, the own checks, then the whole sign-off run
+# The feed points of the grid are written by the power grid stage and kept in the sign-off
+# configuration, so the committed copy must equal the one just built.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: sources-check signoff
+sources-check: $(FLOW_BUILD)/power_sources.toml
+	@tail -n +2 signoff/kvu_engine.sources.toml | cmp -s - $(FLOW_BUILD)/power_sources.toml \
+	    && echo "PASS feed points of signoff/kvu_engine.sources.toml equal the grid's" \
+	    || { echo "FAIL signoff/kvu_engine.sources.toml differs from $(FLOW_BUILD)/power_sources.toml"; exit 1; }
+
+signoff: gds finish
+	@status=0; \
+	$(MAKE) --no-print-directory sources-check || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(SIGNOFF) run signoff/kvu_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status

@@ -16,22 +16,32 @@ set block [ord::get_db_block]
 # most of it in the middle band along the tag SRAMs (x 136 to 142 um), while M3, M5 and M7 stayed
 # under 30% used. Holding back 15% and 10%, then 10% and 5%, on the horizontal layers still left 25
 # and 11 gcells one track over, so M4 and M6 keep all their tracks, and the router gets 100 rounds
-# instead of stopping early.
+# instead of stopping early. M7 carries the clock trunks with double spacing across the tag pair,
+# and one gcell under u_tag_w1 stayed a track over at 0.25, so M7 holds back 15%.
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max 0.25
 set_global_routing_layer_adjustment M2 0.05
 set_global_routing_layer_adjustment M4 0
 set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.15
 
 # The first route may end a few tracks over, which the repair's placement changes can still clear.
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # Repair on global routes
+# Global-route wires read shorter than extracted ones, so slew and capacitance are repaired with
+# a margin.
+set route_slew_margin 20
+set route_cap_margin 10
 estimate_parasitics -global_routing
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 5
+
+# Timing repair adds rebuffer cells after the slew repair, and 23 of their pins ended over the
+# 320 ps slew limit at SS on extracted wires, so the slew repair runs again on the final buffers.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 
 # The incremental route leaves the first route's congestion markers in place and writes them into

@@ -1,6 +1,10 @@
 # Sign-off configuration of kvu_engine; the limits come from the specification
-include = "signoff/kvu_engine.limits.toml"
+include = ["signoff/kvu_engine.limits.toml", "signoff/kvu_engine.sources.toml"]
 design = "design.json"
+
+# The clock and timing sessions of this block run past the default time-outs (the clock check
+# did not end in 60 minutes), so every tool gets three times as long.
+patience = 3
 
 [files]
 synth = "build/synth/kvu_engine.v"
