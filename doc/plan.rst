@@ -414,11 +414,12 @@ applied configuration, 181 gates in all. Other registers use a plain enable.
 Floorplan
 ---------
 
-The die is 281.502 by 187.650 um, a 3:2 rectangle derived below, with 51.9% of
+The die is 285.120 by 190.080 um, a 3:2 rectangle derived below, with 52.1% of
 the free core area used at the floorplan. A square keep-out of one fifth of the
-height (37.53 um) sits in the northeast corner for the die's process and
-temperature monitor. It holds no cells and no macros, and it has obstructions
-on M1 to M5, so no signal and no rail or strap below M6 enters it.
+height (38.02 by 38.07 um on the site and row grid) sits in the northeast
+corner for the die's process and temperature monitor. It holds no cells and
+no macros, and it has obstructions on M1 to M5, so no signal and no rail or
+strap below M6 enters it.
 
 Placement follows the data. The 1,024-bit slot read is the widest flow, so it
 is compared where it leaves the macros, and only one selected slot crosses to
@@ -696,22 +697,24 @@ macros take 16,654 um2.
 
 With their 1 um halos the macros block 19,301 um2. The slot rows and the lower
 staging SRAM stand on the core edge, so 335 um2 of their halo lies outside the
-core and is given back. The standard cells take 16,344 um2 by their LEF sizes,
-which at 52% utilization needs 31,431 um2 of free area. With die height H,
-width 1.5H, a core margin of 1.08 um and a keep-out of side H/5, the free area
-is
+core and is given back. The standard cells of the frozen RTL take 17,017 um2 by
+their LEF sizes, which at 52% utilization needs 32,726 um2 of free area. With
+die height H, width 1.5H, a core margin of 1.08 um and a keep-out of side H/5,
+the free area is
 
 .. code-block:: text
 
-   (1.5 H - 2.16) (H - 2.16) - (H/5 - 1.08)^2 - 19,301 + 335 = 31,431
-   H = 187.50 um
+   (1.5 H - 2.16) (H - 2.16) - (H/5 - 1.08)^2 - 19,301 + 335 = 32,726
+   H = 189.87 um
 
-Snapped to whole rows (0.27 um) and sites (0.054 um), this gives 281.502 by
-187.650 um, and a keep-out of 37.53 um. The utilization outside macros, halos
-and keep-out is then 51.9%.
+The SRAM origins must sit on the 2.16 um grid in y so that their pins meet the
+M4 tracks, and the north row must end within a halo of the core top, so the
+height is rounded up to 190.080 um (88 steps of that grid) and the width to
+285.120 um. The utilization outside macros, halos and keep-out is then 52.1%
+(32,657 um2 of free area, as the floorplan check measures it).
 
 The first estimate of this plan, with 10,000 um2 of cells, gave 244 by
-163 um. The netlist has 63% more cell area than that.
+163 um. The netlist has 70% more cell area than that.
 
 Compare channel
 ~~~~~~~~~~~~~~~

@@ -37,12 +37,12 @@ proc clock_port {net} {
     return ""
 }
 
-# First stage of a synchronizer: D straight from a port other than a reset, or from a flop of the
-# other clock
+# First stage of a synchronizer: D straight from a reset port, or from a flop of the other clock.
+# Data ports are timed against their clock and start no synchronizer.
 proc first_stage {inst domain_of} {
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
-        foreach bterm [$net getBTerms] { return [expr {[$bterm getName] ni {rst_n ring_rst_n}}] }
+        foreach bterm [$net getBTerms] { return [expr {[$bterm getName] in {rst_n ring_rst_n}}] }
         set driver [driver_of $net]
         if {$driver eq ""} { return 0 }
         set source [$driver getInst]

@@ -43,6 +43,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# outputs fixed by the interface
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_tlast", "m_axi_awburst", "m_axi_arburst", "m_axi_arsize"]
+reason = "the interface fixes them: every completion is one beat, every burst is INCR and every read beat is 32 bytes wide"
+
 # crossings
 
 [[crossing]]
@@ -50,6 +57,17 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_config.refresh_want", "u_front.u_config.sticky_error", "u_front.u_config.xfer_ack", "u_ring.xfer_req"]
+reason = "the configuration handshake: request, acknowledge, refresh request and error flag each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.xfer_new", "u_ring.xfer_data"]
+to = ["u_front.u_config.shadow_new", "u_front.u_config.shadow"]
+reason = "the ring holds the transfer still from before its request until the acknowledge returns, and the shadow takes it only when the synchronized request is seen"
 
 # Scan ports in functional mode: the chains run through functional flops, so the
 # ports keep half a core period on each side to leave no endpoint untimed.
