@@ -76,3 +76,10 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
+
+# coverage
+
+[[coverage.exclude]]
+module = "kvu_inflight_table"
+text = ["end else if (d_to_finish) begin"]
+reason = "slot select sets exactly one of the five stage-6 destinations with every result, so an update of an entry always takes one of the arms before this last else"

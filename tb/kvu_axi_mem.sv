@@ -79,6 +79,8 @@ module kvu_axi_mem
   bit interleave = 0;
   int unsigned error_percent[4] = '{0, 0, 0, 0};
   int error_countdown[4] = '{-1, -1, -1, -1};
+  // After a countdown failure, the next failure comes this many accesses later (0 for none)
+  int error_interval[4] = '{0, 0, 0, 0};
 
   // Regions the engine may touch
   logic [47:0] table_low[$];
@@ -185,7 +187,7 @@ module kvu_axi_mem
   function bit decide_error(int kind);
     bit hit;
     if (error_countdown[kind] == 0) begin
-      error_countdown[kind] = -1;
+      error_countdown[kind] = error_interval[kind] - 1;
       return 1;
     end
     if (error_countdown[kind] > 0) error_countdown[kind]--;
@@ -237,6 +239,8 @@ module kvu_axi_mem
       if (awlen != 0) violation($sformatf("slot write of %0d beats", int'(awlen) + 1));
       if (awaddr[2:0] != 0) violation($sformatf("slot write address %h not 8-byte aligned", awaddr));
       if (!in_regions(awaddr, awaddr + 48'd7, 0)) violation($sformatf("slot write at %h outside the table", awaddr));
+      if (slot_write_pending(awaddr))
+        violation($sformatf("slot write at %h while a write-through to its bucket waits for its response", awaddr));
     end
     access = new();
     access.setup(awid, awaddr, awlen, kind, cycle);

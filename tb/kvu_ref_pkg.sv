@@ -180,6 +180,7 @@ package kvu_ref_pkg;
     logic [3:0] reject_status;
     bit must_fail;
     bit may_fail;
+    bit retry_allowed;
 
     function new();
       tag = '0;
@@ -197,6 +198,7 @@ package kvu_ref_pkg;
       reject_status = ST_OK;
       must_fail = 0;
       may_fail = 0;
+      retry_allowed = 0;
     endfunction
 
     function void setup(logic [15:0] tag, logic [3:0] opcode, logic [127:0] key, logic [15:0] length,
@@ -337,7 +339,7 @@ package kvu_ref_pkg;
         units = 43'(1 + request.value_beats());
         start = tail;
         if (43'(start % LOG_PAGE_UNITS) + units > LOG_PAGE_UNITS) start = (start / LOG_PAGE_UNITS + 1) * LOG_PAGE_UNITS;
-        limit = configuration.log_limit[47:5];
+        limit = (configuration.log_limit[47:45] != 0) ? 43'(1) << 40 : configuration.log_limit[47:5];
         if (start + units > limit) begin
           // Refused log space: a wrong beat count still reports MALFORMED
           request.reject_status = (beats_after != request.value_beats()) ? ST_MALFORMED : ST_FULL;

@@ -373,7 +373,8 @@ module kvu_tb;
       // A PUT with a wrong beat count whose lookup met an AXI error may report either
       expected = model.failure(request, ST_ERROR);
       error_credit[request.bucket_address]--;
-    end else if (request.ordered && !request.beat_count_wrong && got.status == ST_RETRY_LIMIT && retry_limit_allowed) begin
+    end else if (request.ordered && !request.beat_count_wrong && got.status == ST_RETRY_LIMIT &&
+                 (retry_limit_allowed || request.retry_allowed)) begin
       expected = model.failure(request, ST_RETRY_LIMIT);
       writes = 0;
       retry_limits_seen++;
@@ -939,6 +940,8 @@ module kvu_tb;
 
     $display("FIGURE updates_per_kcycle %0.1f", updates);
     $display("FIGURE lookups_per_kcycle %0.1f", lookups);
+    if (updates < 125.0) fail($sformatf("%0.1f updates per 1,000 cycles, below 125", updates));
+    if (lookups < 1000.0) fail($sformatf("%0.1f cache-hit GETs per 1,000 cycles, below one per cycle", lookups));
     $display("FIGURE mixed_lookups_per_kcycle %0.1f", mixed_lookups);
     $display("FIGURE mixed_updates_per_kcycle %0.1f", mixed_updates);
   endtask
@@ -1112,6 +1115,58 @@ module kvu_tb;
     for (int round = 0; round < 4; round++) evicted_commit(round * 7 + 150, 200 + 2 * round, 1);
     retry_limit_allowed = 0;
     $display("race: %0d RETRY_LIMIT completions with retry_limit 0", retry_limits_seen);
+    for (int round = 0; round < 3; round++) blocked_fill(240 + 5 * round);
+  endtask
+
+  // GET B misses while the write-through of an update of B waits (its response held), so it must
+  // wait to fill. Three other buckets of the set then take turns in its two ways, at varying
+  // spacings and read latencies. Their installs must not make it stale, because it does not look
+  // again until that write-through retires, and the retry limit is 0.
+  task automatic blocked_fill(int set);
+    logic [127:0] keys[$];
+    kvu_request request;
+    longint start;
+    for (int i = 0; i < 4; i++) keys.push_back(find_key(34'h3ff, 34'(set + 256 * i), 0, 0));
+    request = new_request(OP_PUT, keys[0], 0, 0);
+    send(request);
+    wait_accepted();
+    start = request.arrival_cycle;
+    while (cycle < start + 300) @(posedge clk);
+    u_mem.b_valid_percent = 0;
+    u_mem.jitter = 12;
+    for (int i = 0; i < 8; i++) begin
+      if (i == 2) send_at(start, 420, new_request(OP_GET, keys[0], 0, 0));
+      request = new_request(OP_GET, keys[1 + i % 3], 0, 0);
+      request.retry_allowed = 1;
+      send_at(start, (i < 2) ? 300 + 30 * i : 326 + 57 * i, request);
+    end
+    while (cycle < start + 900) @(posedge clk);
+    u_mem.b_valid_percent = 100;
+    wait_idle();
+    u_mem.jitter = 0;
+  endtask
+
+  // Entry 1's last waiter and entry 0's first waiter use the same retry row. Joins on entry 0
+  // every second cycle land in the cycles in which its wait list can be read, so one of them
+  // meets the read of its head and must still be linked behind the tail.
+  task automatic join_during_handover();
+    logic [127:0] key_a;
+    logic [127:0] key_b;
+    kvu_request request;
+    longint start;
+    key_a = random.key();
+    key_b = random.key();
+    while (bucket_of(key_b) == bucket_of(key_a)) key_b = random.key();
+    request = new_request(OP_PUT, key_a, 0, 0);
+    send(request);
+    wait_accepted();
+    start = request.arrival_cycle;
+    send_at(start, 2, new_request(OP_GET, key_b, 0, 0));
+    send_at(start, 20, new_request(OP_GET, key_b, 0, 0));
+    send_at(start, 150, new_request(OP_GET, key_a, 0, 0));
+    send_at(start, 152, new_request(OP_GET, key_a, 0, 0));
+    for (int offset = 230; offset < 320; offset += 2) send_at(start, offset, new_request(OP_GET, key_a, 0, 0));
+    wait_idle();
   endtask
 
   // Full in-flight table, wait lists and the entry wait list
@@ -1122,6 +1177,7 @@ module kvu_tb;
     logic [33:0] bucket;
     completion_t completion;
     configure(make_config(12, TABLE_BASE, LOG_BASE, LOG_BYTES, 15));
+    join_during_handover();
 
     // More PUTs to one key than there are retry rows
     key = random.key();
@@ -1145,6 +1201,14 @@ module kvu_tb;
     for (int i = 0; i < 33; i++) send(new_request(OP_PUT, keys[i], 1 + int'(random.below(128)), 0));
     for (int i = 0; i < 17; i++) send(new_request(OP_DELETE, keys[i], 0, 0));
     for (int i = 0; i < 34; i++) send(new_request(OP_GET, keys[i], 0, 0));
+    wait_idle();
+
+    // Read address channel held, so the read address queue fills and admission stops at its credit
+    u_mem.ar_ready_percent = 0;
+    for (int i = 0; i < 24; i++) send(new_request(OP_GET, random.key(), 0, 0));
+    for (int i = 0; i < 16; i++) send(new_request(OP_PUT, keys[i], 32, 0));
+    wait_cycles(400);
+    u_mem.ar_ready_percent = 100;
     wait_idle();
   endtask
 
@@ -1264,6 +1328,21 @@ module kvu_tb;
     wait_idle();
     noise_headers = 0;
 
+    // Write responses held, then given back to back across three skipped records. The last
+    // log write fails, and its response must not take the place of the one before it.
+    u_mem.b_valid_percent = 0;
+    u_mem.error_countdown[ACCESS_LOG_WRITE] = 3;
+    send(new_request(OP_PUT, keys[8], 0, 0));
+    for (int i = 0; i < 3; i++) begin
+      request = new_request(OP_PUT, keys[9 + i], 32, 0);
+      add_beats(request, 1);
+      send(request);
+    end
+    for (int i = 0; i < 3; i++) send(new_request(OP_PUT, keys[12 + i], 0, 0));
+    wait_cycles(400);
+    u_mem.b_valid_percent = 100;
+    wait_idle();
+
     // End of the log: the tail skips to the next 4 KB page, then PUTs are FULL
     configuration = make_config(6, TABLE_BASE + 48'h0100_0000, LOG_BASE + 48'h0100_0000, 48'd8192 + 48'd200, 15);
     configure(configuration);
@@ -1287,6 +1366,7 @@ module kvu_tb;
   task automatic test_resets();
     ring_config_t configuration;
     ring_config_t moved;
+    int full_before;
     logic [RING_BITS-1:0] defaults;
     kvu_request request;
     kvu_request malformed;
@@ -1465,6 +1545,49 @@ module kvu_tb;
     configure(moved);
     send_random(200, 2);
     wait_idle();
+
+    // Loads that move the log, each applied when held completions are let go a cycle later than
+    // the one before. Whenever the drain ends, the log must restart at the new base.
+    for (int round = 0; round < 4; round++) begin
+      moved.log_base = LOG_BASE + 48'h0600_0000 + 48'(round) * 48'h0010_0000;
+      moved.log_limit = moved.log_base + LOG_BYTES;
+      completion_hold = 1;
+      for (int i = 0; i < 12; i++) send(new_request(OP_GET, key_pool[i + 4 * round], 0, 0));
+      wait_accepted();
+      driver_enabled = 0;
+      ring_write(moved);
+      model.apply_load(moved);
+      add_regions(moved);
+      wait_cycles(round);
+      completion_hold = 0;
+      repeat (8) @(posedge ring_clk);
+      driver_enabled = 1;
+      for (int i = 0; i < 4; i++) send(new_request(OP_PUT, key_pool[i + 8 * round], 64, 0));
+      wait_idle();
+    end
+
+    // ring_load held over twelve edges starts a second transfer of the same frame while the
+    // first one is swept, and the core applies it again
+    moved.log_base = LOG_BASE + 48'h0700_0000;
+    moved.log_limit = moved.log_base + LOG_BYTES;
+    driver_enabled = 0;
+    wait_accepted();
+    ring_write(moved, 12);
+    model.apply_load(moved);
+    add_regions(moved);
+    repeat (8) @(posedge ring_clk);
+    driver_enabled = 1;
+    send_random(100, 0);
+    wait_idle();
+
+    // A log limit above 2^45 is taken as 2^45, which leaves 4 KB above this base
+    moved.log_base = 48'h1fff_ffff_f000;
+    moved.log_limit = '1;
+    configure(moved);
+    full_before = status_count[ST_FULL];
+    for (int i = 0; i < 30; i++) send(new_request(OP_PUT, key_pool[i], 128, 0));
+    wait_idle();
+    if (status_count[ST_FULL] - full_before != 5) fail("PUTs past the log limit of 2^45 were not FULL");
   endtask
 
   // AXI errors on each kind of access
@@ -1534,6 +1657,18 @@ module kvu_tb;
     wait_idle();
     u_mem.b_valid_percent = 100;
     u_mem.r_valid_percent = 100;
+
+    // Every other log write fails, in two passes of 256 PUTs that swap which ones, so every
+    // sequence number has a failed write followed closely by a good one and the other way round
+    configure(make_config(12, TABLE_BASE + 48'h0100_0000, LOG_BASE + 48'h0200_0000, LOG_BYTES, 15));
+    u_mem.error_interval[ACCESS_LOG_WRITE] = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      u_mem.error_countdown[ACCESS_LOG_WRITE] = pass;
+      for (int i = 0; i < 256; i++) send(new_request(OP_PUT, random.key(), 0, 0));
+      wait_idle();
+    end
+    u_mem.error_interval[ACCESS_LOG_WRITE] = 0;
+    u_mem.error_countdown[ACCESS_LOG_WRITE] = -1;
 
     // A core reset clears the flag
     core_reset(10);
@@ -1759,14 +1894,16 @@ module kvu_tb;
     model.record_bucket[pointer] = base;
   endfunction
 
-  // A failed DELETE write-through must not let a later PUT store the key again
-  task automatic replay_write_error_duplicate();
+  // A failed DELETE write-through must not let a later PUT store the key again. PUTs of other
+  // buckets sent just ahead hold the given number of entries, so the PUT that holds the bucket
+  // when the failure returns sits in that entry.
+  task automatic replay_write_error_duplicate(int busy);
     logic [127:0] key;
     kvu_request delete_request;
     kvu_request put_request;
     longint start;
     key = fresh_key();
-    preload_record(key, 1, 40'((LOG_BASE - 48'h0001_0000) >> 5));
+    preload_record(key, 1, 40'((LOG_BASE - 48'h0001_0000) >> 5) + 40'(busy));
     start = cycle;
     send(new_request(OP_GET, key, 0, 0));
     delete_request = new_request(OP_DELETE, key, 0, 0);
@@ -1774,10 +1911,38 @@ module kvu_tb;
     while (cycle < start + 100) @(posedge clk);
     u_mem.error_countdown[ACCESS_SLOT_WRITE] = 0;
     send(delete_request);
-    send_at(start, 200, put_request);
+    while (cycle < start + 200) @(posedge clk);
+    for (int i = 0; i < busy; i++) send(new_request(OP_PUT, fresh_key(), 0, 0));
+    send(put_request);
     wait_idle();
     if (completed[delete_request.tag].status != ST_ERROR) fail("DELETE with a failed write-through was not ERROR");
     if (completed[put_request.tag].position != 3'd1) fail("PUT after a failed DELETE did not find its key in slot 1");
+  endtask
+
+  // Keys J and K of one bucket are placed in slots 1 and 2. A DELETE of J has its write-through
+  // fail, and a PUT of K sent the given number of cycles after the first request holds the bucket
+  // when the failure returns: with its header read in flight, or just as it reaches the commit.
+  task automatic replay_write_error_header(int offset);
+    logic [127:0] deleted;
+    logic [127:0] updated;
+    logic [39:0] pointer;
+    kvu_request put_request;
+    longint start;
+    deleted = fresh_key();
+    updated = find_key('1, bucket_of(deleted), 0, 0);
+    pointer = 40'((LOG_BASE - 48'h0001_0000) >> 5) + 40'h100 + 40'(2 * offset);
+    preload_record(deleted, 1, pointer);
+    preload_record(updated, 2, pointer + 40'd1);
+    start = cycle;
+    send(new_request(OP_GET, deleted, 0, 0));
+    while (cycle < start + 100) @(posedge clk);
+    u_mem.error_countdown[ACCESS_SLOT_WRITE] = 0;
+    send(new_request(OP_DELETE, deleted, 0, 0));
+    put_request = new_request(OP_PUT, updated, 32, 0);
+    send_at(start, offset, put_request);
+    wait_idle();
+    if (completed[put_request.tag].status == ST_OK && completed[put_request.tag].position != 3'd2)
+      fail("PUT after a failed write-through of its bucket did not update its own slot");
   endtask
 
   // A GET must not report a PUT whose write-through then fails
@@ -1801,7 +1966,9 @@ module kvu_tb;
     for (int offset = 40; offset <= 80; offset++) replay_join_at_release(offset);
     replay_persist_overflow();
     for (int offset = 340; offset <= 380; offset++) replay_stale_entry_wait(offset);
-    replay_write_error_duplicate();
+    for (int busy = 0; busy < ENTRIES; busy++) replay_write_error_duplicate(busy);
+    for (int offset = 160; offset <= 170; offset++) replay_write_error_header(offset);
+    replay_write_error_header(390);
     replay_write_error_get();
   endtask
 
