@@ -60,7 +60,7 @@ ci:
 
 ci-signoff:
 	@mkdir -p build
-	$(SIGNOFF) run signoff/kvu_engine.toml --only lock,design,bench,mutants --out build/signoff_ci
+	$(SIGNOFF) run signoff/kvu_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-place: place
 

@@ -498,17 +498,29 @@ clock costs the flop-to-SRAM paths 40 ps of setup, and the read path has about
 900 ps of slack to give. With 21 SRAM pins among about 31,000 sinks, the early
 branch moves the mean arrival by far less than a picosecond.
 
-In the first tree each SRAM clock pin hangs from the trunk through a buffer of
-its own. At FF the SRAMs lead the registers by 31 to 49 ps, except the slot
-pair of position 7 and way 0 of position 6, in the northeast corner, which lead
-by 18 to 21 ps because the keep-out leaves no early trunk net in reach. Hold
-repair put one buffer on an SRAM input. These figures rest on estimated wires
-and on the SRAMs' typical view, so they are estimates, and the runs/ record of
-the clock tree gives them in full.
+The tree is planned rather than left to the tool's defaults. Its wires are
+priced on M5, at 19 ohm/um, because the trunks run on M4 to M7 and mostly on
+M5, while the kit's default of 51 ohm/um would make the builder insert twice
+the buffers it needs. BUFx12f cells drive the trunk from the south pin across
+the 285 um die in six to eight levels, and BUFx4 to BUFx8 drive the leaves,
+each at most 20 registers within 25 um. All clock buffers are LVT, which keeps
+the insertion delay small, and with it the 5% derate on the part of the tree
+that two registers do not share. The builder is held to 40 ps of skew and a
+register clock slew of 50 ps at SS, which stays under the 60 ps limit at TT.
+The clock gates are balanced with the registers behind them.
+
+Each SRAM clock pin is taken off the net before the tree is built and hangs
+from the trunk afterwards, through a buffer of its own, on the trunk net that
+brings it nearest 40 ps ahead of the registers' mean at FF. In the routed
+design the SRAMs lead by 33 to 45 ps at FF, and after the tree every SRAM
+input keeps at least 27 ps of hold at FF. The runs/ record of the first full
+pass gives the figures.
 
 Port registers are kept within 30 ps of the mean arrival at every corner,
-because the port budgets count from that mean. The ``ring_clk`` tree is small
-and sits with the ring logic.
+because the port budgets count from that mean. The tree left the AXI write
+registers by the east edge up to 32 ps early at SS, so after the tree every
+leaf's port registers that are over 12 ps early get a clock buffer of their
+own. The ``ring_clk`` tree is small and sits with the ring logic.
 
 
 Sizes and margins

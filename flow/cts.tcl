@@ -187,6 +187,44 @@ foreach item $sram_buffers {
 estimate_parasitics -placement
 set_dont_touch [lmap item $sram_buffers { [lindex $item 1] getName }]
 
+# Port registers
+# Port budgets count from the registers' mean clock arrival, and a register on a port path may lie
+# at most 30 ps from it. The tree left the AXI write-port registers by the east edge up to 32 ps
+# early at SS, so each leaf's registers that are over 12 ps early get a buffer of their own. With
+# 20 ps, one register still ended 29 ps early on extracted wires.
+set port_skew_target 12.0
+set port_clock_buffer BUFx4_ASAP7_75t_L
+set data_inputs [lmap port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk ring_clk scan_en rst_n ring_rst_n}} continue
+    set port
+}]
+set port_registers [dict create]
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+set mean [register_mean clk func_ss]
+set early_leaves [dict create]
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set name [get_full_name [get_property $pin instance]]
+    if {![dict exists $port_registers $name]} continue
+    set arrival [clock_arrival $pin func_ss]
+    if {$arrival eq "" || $mean - $arrival <= $port_skew_target} continue
+    set leaf [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend early_leaves [$leaf getName] [get_full_name $pin]
+}
+set port_clock_buffers {}
+set index 0
+dict for {leaf pins} $early_leaves {
+    lappend port_clock_buffers [get_full_name [insert_buffer -buffer_cell $port_clock_buffer -load_pins $pins \
+        -buffer_name port_clock_$index -net_name port_clock_$index]]
+    incr index
+}
+estimate_parasitics -placement
+puts [format "cts: %d early port registers on %d leaves delayed, register mean %.1f ps at SS" \
+    [llength [concat {*}[dict values $early_leaves]]] [dict size $early_leaves] $mean]
+if {[llength $port_clock_buffers]} { set_dont_touch $port_clock_buffers }
+
 # Scan chains again, leaf by leaf, before hold repair
 source flow/restitch.tcl
 estimate_parasitics -placement

@@ -39,4 +39,11 @@ puts $handle [scene_slacks]
 close $handle
 report_design_area > $report_dir/final_area.txt
 report_clock_skew -digits 1 > $report_dir/final_skew.txt
+
+# Electrical limits with scan_en free, so that its buffer tree is checked too
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_scene func_ss
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt

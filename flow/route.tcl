@@ -17,10 +17,14 @@ set block [ord::get_db_block]
 # under 30% used. Holding back 15% and 10%, then 10% and 5%, on the horizontal layers still left 25
 # and 11 gcells one track over, so M4 and M6 keep all their tracks, and the router gets 100 rounds
 # instead of stopping early. M7 carries the clock trunks with double spacing across the tag pair,
-# and one gcell under u_tag_w1 stayed a track over at 0.25, so M7 holds back 15%.
+# and one gcell under u_tag_w1 stayed a track over at 0.25, so M7 holds back 15%. The 5 um gap
+# between the staging SRAMs by the east edge then left two gcells a vertical track over, so M3
+# and M5 hold back a fifth.
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max 0.25
 set_global_routing_layer_adjustment M2 0.05
+set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4 0
+set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.15
 
@@ -35,12 +39,22 @@ set route_cap_margin 10
 estimate_parasitics -global_routing
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
+
+# Both modes hold scan_en by case analysis, so the timer gives its buffer tree no slew and the
+# repair passes it over, while sign-off finds its inverters over the 320 ps limit at SS. The slew
+# repair runs with scan_en free, and the constraints are read again before timing repair.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_scene func_ss
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+read_constraints
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 5
 
-# Timing repair adds rebuffer cells after the slew repair, and 23 of their pins ended over the
-# 320 ps slew limit at SS on extracted wires, so the slew repair runs again on the final buffers.
+# Timing repair adds rebuffer cells after the slew repair, so the slew repair runs again on the
+# final buffers.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 
@@ -86,4 +100,11 @@ close $handle
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/route_paths.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/route_hold_paths.txt
 report_clock_skew -digits 1 > $report_dir/route_skew.txt
+
+# Electrical limits with scan_en free, so that its buffer tree is checked too
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_scene func_ss
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical.txt
