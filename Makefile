@@ -71,9 +71,11 @@ ci-equiv: equiv
 ci-early: early
 
 # Sign-off: the layout rebuilt to GDS, the own checks, then the whole sign-off run
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 # The feed points of the grid are written by the power grid stage and kept in the sign-off
 # configuration, so the committed copy must equal the one just built.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 .PHONY: sources-check signoff
 sources-check: $(FLOW_BUILD)/power_sources.toml
@@ -85,5 +87,5 @@ signoff: gds finish
 	@status=0; \
 	$(MAKE) --no-print-directory sources-check || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(SIGNOFF) run signoff/kvu_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/kvu_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
