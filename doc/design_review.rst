@@ -143,8 +143,10 @@ state of the RTL and of the covering run at the time of writing.
        is re-derived.
      - runs/ record of the clock tree (FF hold slack at the SRAM pins,
        hold-buffer count), floorplan check of the facing pairs
-     - Pending the clock-tree run on routed wires. The first tree, on
-       estimated wires, needed one hold buffer on an SRAM input.
+     - Closed. In the routed design the SRAMs lead by 33 to 45 ps at FF,
+       every SRAM input keeps at least 27.8 ps of hold at FF after the
+       tree, and no hold buffer ends on an SRAM input (runs/ record of the
+       first full pass).
    * - S1
      - Key K is in slot 5 of bucket B in memory, but the cache holds B with
        only slots 2 and 7 valid after commits to an evicted bucket. J, with

@@ -1,8 +1,9 @@
 Runs
 ====
 
-All timing is on estimated wires (SS setup, FF hold, both modes) and rests on the SRAMs' typical
-view, so every figure is an estimate. Area is the cell area with taps and SRAMs, from the area
+Timing before routing is on estimated wires (SS setup, FF hold, both modes), and the routed rows
+are on extracted wires. All of it rests on the SRAMs' typical view, so paths through an SRAM are
+estimates. Area is the cell area with taps and SRAMs, from the area
 report after the tree and from the placer's count after the repair on global routes.
 
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
@@ -19,6 +20,10 @@ Run                  Stage reached        WNS ps    TNS ps    Hold ps     Overfl
                      extracted wires
 ``runs/route.rst``   global route (run    +28.8     0         +8.4        1 gcell      none   n/a
                      B), after the tree
+``first_pass.rst``   whole sign-off,      +66.6     0         +5.6        0            0      38,073
+run 1                ce07880, FAIL
+``first_pass.rst``   whole sign-off,      +84.6     0         +8.6        0            0      38,027
+run 2                07528c4, PASS
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's
@@ -27,4 +32,13 @@ at the keep-out, which run B's floorplan removes.
 
 The synthesis row is the synthesizer's own estimate with ideal clocks, and the placement row is on
 estimated wires before the clock tree, both at RTL 20f9193. Records: ``synthesis.rst``, ``bench.rst``,
-``floorplan_check.rst``, ``pdn.rst``, ``equiv.rst``, ``checks.rst``, ``cts.rst``, ``route.rst``.
+``floorplan_check.rst``, ``pdn.rst``, ``equiv.rst``, ``checks.rst``, ``cts.rst``, ``route.rst``,
+``first_pass.rst``. The rows of ``first_pass.rst`` are the sign-off command's own figures on
+extracted wires (area from the flow's report), and ``signoff.csv`` holds the figures that run 2
+recorded.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit c6cee0d, the last change to ``rtl/``, which both whole sign-off runs
+used. From here on an RTL change needs a reason from a report, a review finding or a failing test.

@@ -110,3 +110,6 @@ Open items
 - Global-route repair in run A added 3,016 hold buffers after SRAM inputs (worst ``u_slot_w1_p4``
   ``ce_in``, -34 ps) lost hold on global-route wires. Their loads were not sorted.
 - Nothing was checked by DRC or LVS decks, equivalence or simulation on these layouts.
+
+These items were settled in the first full pass (``first_pass.rst``), whose second whole sign-off
+run passed.

@@ -1,0 +1,20 @@
+name,figure,value
+kvu_engine,bench_get_hit_latency_cycles,10
+kvu_engine,bench_header_read_latency_cycles,9
+kvu_engine,bench_lookups_per_kcycle,1000
+kvu_engine,bench_mixed_lookups_per_kcycle,551.6
+kvu_engine,bench_mixed_updates_per_kcycle,62.4
+kvu_engine,bench_updates_per_kcycle,134.7
+kvu_engine,cell_area_um2,21141.1
+kvu_engine,core_area_um2,53173.8
+kvu_engine,die_area_um2,54195.6
+kvu_engine,excepted_endpoints,892
+kvu_engine,exceptions,18
+kvu_engine,hold_slack_ns,0.008596
+kvu_engine,max_delays_ns,11.25
+kvu_engine,period_ns,1.25
+kvu_engine,power_mw,97.5284
+kvu_engine,setup_slack_ns,0.084637
+kvu_engine,synth_cells,106548
+kvu_engine,timed_endpoints,131364
+kvu_engine,wire_length_um,1.34648e+06
