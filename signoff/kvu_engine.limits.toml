@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 50,000 instances
+# the specification's estimate of about 50,000 instances, doubled; the size check allows 1.5 times this
 cells = 100000
 
 [limits]
@@ -86,3 +86,16 @@ min = 1000
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 125
+
+# fixed latency: a bucket-cache hit issues its record-header read within nine cycles of acceptance
+
+[[goal]]
+figure = "bench_header_read_latency_cycles"
+max = 9
+
+# outline at RTL freeze: the 3:2 die whose free area holds the frozen netlist at 52% utilization
+# (285.120 x 190.080 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 54196
