@@ -35,6 +35,7 @@ cp -al build/synth/stages $1/in/stages 2>/dev/null || cp -a build/synth/stages $
 @sed -e 's|@TOP@|$(EQUIV_TOP)|g' -e 's|@LIBS@|$(EQUIV_LIB_LIST)|' -e 's|@THREADS@|$(THREADS)|' \
     -e 's|@WALL@|$(EQUIV_WALL)|' tools/equiv_job.yaml > $1/job.yaml
 @$(if $3,echo '$3' >> $1/job.yaml,true)
+@$(if $4,sed -i '/^hints:/d' $1/job.yaml,true)
 cd $$(realpath $1) && { timeout $$(($(EQUIV_WALL) + 300)) $(EQUIV_RUN) job.yaml > eqcheck.out 2>&1; echo $$? > status; }
 @python3 tools/equiv_verdict.py $1 > $1/verdict.new; status=$$?; cat $1/verdict.new; \
     if [ $$status -ne 0 ]; then tail -5 $1/eqcheck.out; rm -f $1/verdict.new; exit 1; fi; \
@@ -56,6 +57,29 @@ $(EQUIV_BUILD)/place/verdict.txt: $(EQUIV_DB) $(EQUIV_BUILD)/reference/kvu_engin
 	    $(PNR_RUN) scripts/write_netlist.tcl > $(EQUIV_BUILD)/netlist.log 2>&1 || (tail -20 $(EQUIV_BUILD)/netlist.log; exit 1)
 	$(call equiv_job,$(@D),$(word 2,$^),constants: {scan_en: 0})
 
-.PHONY: equiv equiv-synth
+# ECO netlist, against the RTL and against the frozen netlist
+# The frozen netlist has no synthesis stages behind it, so that job runs without hints. Both
+# netlists drive scan_out from their chains, and both leave the ports out.
+EQUIV_ECO_DB ?= build/eco/final.odb
+EQUIV_FROZEN_DB = build/flow/final.odb
+
+$(EQUIV_BUILD)/eco/verdict.txt: $(EQUIV_ECO_DB) $(EQUIV_BUILD)/reference/kvu_engine_without_scan_out.v $(EQUIV_JOB_INPUTS) scripts/write_netlist.tcl
+	@mkdir -p $(@D)/in
+	NETLIST_DB=$(EQUIV_ECO_DB) NETLIST_FULL=$(EQUIV_BUILD)/kvu_engine_eco.v NETLIST_EQUIV=$(@D)/in/netlist.v \
+	    $(PNR_RUN) scripts/write_netlist.tcl > $(EQUIV_BUILD)/netlist_eco.log 2>&1 || (tail -20 $(EQUIV_BUILD)/netlist_eco.log; exit 1)
+	$(call equiv_job,$(@D),$(word 2,$^),constants: {scan_en: 0})
+
+$(EQUIV_BUILD)/reference/frozen_without_scan_out.v: $(EQUIV_FROZEN_DB) $(EQUIV_BUILD)/reference/kvu_engine_without_scan_out.v scripts/write_netlist.tcl
+	NETLIST_DB=$(EQUIV_FROZEN_DB) NETLIST_FULL=$(EQUIV_BUILD)/kvu_engine_frozen.v NETLIST_EQUIV=$@ \
+	    $(PNR_RUN) scripts/write_netlist.tcl > $(EQUIV_BUILD)/netlist_frozen.log 2>&1 || (tail -20 $(EQUIV_BUILD)/netlist_frozen.log; exit 1)
+	cp $(word 2,$^).boxes $@.boxes
+
+$(EQUIV_BUILD)/eco_frozen/verdict.txt: $(EQUIV_BUILD)/eco/verdict.txt $(EQUIV_BUILD)/reference/frozen_without_scan_out.v $(EQUIV_JOB_INPUTS)
+	@mkdir -p $(@D)/in
+	cp $(EQUIV_BUILD)/eco/in/netlist.v $(@D)/in/netlist.v
+	$(call equiv_job,$(@D),$(word 2,$^),constants: {scan_en: 0},no hints)
+
+.PHONY: equiv equiv-synth equiv-eco
 equiv: $(EQUIV_BUILD)/place/verdict.txt
 equiv-synth: $(EQUIV_BUILD)/synth/verdict.txt
+equiv-eco: $(EQUIV_BUILD)/eco/verdict.txt $(EQUIV_BUILD)/eco_frozen/verdict.txt
