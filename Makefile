@@ -5,6 +5,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/kit.mk
+include eco/eco.mk
 -include model/murphi/model.mk
 
 BENCH_BUILD = build/bench
@@ -20,7 +22,10 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets"
 	@echo "make early          early sign-off on the placed design"
 	@echo "make equiv          equivalence of the placed netlist with the RTL"
-	@echo "make signoff        layout to GDS, own checks and the whole sign-off run"
+	@echo "make frozen         the frozen database: layout to GDS"
+	@echo "make eco            the kit update by ECO on the frozen database"
+	@echo "make views          hand-off views of the ECO database (VIEW_DB for another)"
+	@echo "make signoff        both databases to GDS, own checks and both whole sign-off runs"
 	@echo "make ci             what continuous integration runs"
 
 # Testbench
@@ -77,15 +82,25 @@ ci-early: early
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-.PHONY: sources-check signoff
+.PHONY: sources-check signoff signoff-frozen signoff-eco
 sources-check: $(FLOW_BUILD)/power_sources.toml
 	@tail -n +2 signoff/kvu_engine.sources.toml | cmp -s - $(FLOW_BUILD)/power_sources.toml \
 	    && echo "PASS feed points of signoff/kvu_engine.sources.toml equal the grid's" \
 	    || { echo "FAIL signoff/kvu_engine.sources.toml differs from $(FLOW_BUILD)/power_sources.toml"; exit 1; }
 
-signoff: gds finish
+# The frozen database, then the kit update on it; each sign-off runs alone, since one run of this
+# block takes most of the machine's memory.
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: gds finish
 	@status=0; \
 	$(MAKE) --no-print-directory sources-check || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(SIGNOFF) run signoff/kvu_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+signoff-eco: eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run signoff/kvu_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

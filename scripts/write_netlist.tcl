@@ -9,8 +9,11 @@ set equiv_file $::env(NETLIST_EQUIV)
 
 read_db $db_file
 
-# Taps and fill have no function and no timing view
-set physical_cells [concat $tap_master $fill_masters]
+# Taps and fill have no function and no timing view. A finished database has fill of every flavour.
+set physical_cells [list $tap_master]
+foreach master $fill_masters {
+    foreach flavor {L R SL} { lappend physical_cells [regsub {_R$} $master _$flavor] }
+}
 write_verilog -remove_cells $physical_cells $full_file
 
 # Scan outputs
