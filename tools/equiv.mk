@@ -79,6 +79,19 @@ $(EQUIV_BUILD)/eco_frozen/verdict.txt: $(EQUIV_BUILD)/eco/verdict.txt $(EQUIV_BU
 	cp $(EQUIV_BUILD)/eco/in/netlist.v $(@D)/in/netlist.v
 	$(call equiv_job,$(@D),$(word 2,$^),constants: {scan_en: 0},no hints)
 
+# A damaged copy of the ECO netlist, one replaced XOR2 built as XNOR2, must fail against the frozen one
+$(EQUIV_BUILD)/eco_fault/verdict.txt: $(EQUIV_BUILD)/eco/verdict.txt $(EQUIV_BUILD)/reference/frozen_without_scan_out.v $(EQUIV_JOB_INPUTS)
+	@mkdir -p $(@D)/in
+	sed -E '0,/AOI21x1_ASAP7_75t_(R|L|SL) (\S+_eco_y)/s//OAI21x1_ASAP7_75t_\1 \2/' $(EQUIV_BUILD)/eco/in/netlist.v > $(@D)/in/netlist.v
+	@! cmp -s $(EQUIV_BUILD)/eco/in/netlist.v $(@D)/in/netlist.v
+	$(call equiv_job,$(@D),$(word 2,$^),constants: {scan_en: 0},no hints)
+
+.PHONY: equiv-eco-fault
+equiv-eco-fault:
+	@if $(MAKE) --no-print-directory $(EQUIV_BUILD)/eco_fault/verdict.txt > $(EQUIV_BUILD)/eco_fault.log 2>&1; then \
+	    echo "FAIL the equivalence job passed a damaged ECO netlist"; exit 1; \
+	else grep -h "equiv eco_fault" $(EQUIV_BUILD)/eco_fault.log; echo "PASS the equivalence job fails on a damaged ECO netlist"; fi
+
 .PHONY: equiv equiv-synth equiv-eco
 equiv: $(EQUIV_BUILD)/place/verdict.txt
 equiv-synth: $(EQUIV_BUILD)/synth/verdict.txt
