@@ -284,3 +284,49 @@ state of the RTL and of the covering run at the time of writing.
        reserved at admission.
      - ``murphi_persist_overflow``, ``model``
      - Built by the other route, passes
+
+Review of the first full pass
+-----------------------------
+
+The first layout that ended ``SIGNOFF PASS`` was reviewed before its database was frozen for the
+kit update. These are the findings and what answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The run records give slack figures but no path, so a reader cannot
+       see what limits the clock.
+     - minor
+     - The three worst setup paths (func at SS), the worst hold paths (func
+       at FF and SS, shift at FF) and the worst endpoint of each port group
+       are cut from the sign-off reports of the closing run by
+       ``scripts/path_excerpts.py``, each with what limits it and the next
+       fix.
+     - ``runs/frozen.rst``, ``runs/frozen_paths.txt``
+     - Recorded
+   * - F2
+     - 3,851 chain hops join flops of different clock leaves, and most hold
+       buffers end on a scan input, so shift mode pays for the chain order.
+     - minor
+     - The leaves of each strip were ordered by clock arrival. It saved 285
+       of 3,304 hold buffers, cost 4.6% of wire and 10 ps of setup, and
+       left one gcell of overflow, so it is not kept.
+     - ``runs/scan_order.rst``
+     - Tried, not kept
+   * - F3
+     - The layout picture shows routing only, so macros, channels, the
+       keep-out and the pin sides cannot be seen.
+     - minor
+     - A placement picture with the cells coloured by unit, the SRAMs named
+       and the keep-out and pin edges marked, made by
+       ``scripts/placement_picture.py``.
+     - ``doc/images/kvu_engine_placed.png``
+     - Done

@@ -65,7 +65,7 @@ check-targets-eco: $(ECO_BUILD)/final.odb
 
 # Own checks of the ECO, one verdict each
 ECO_CHECKS = check-kit check-kit-fault check-banned check-banned-frozen check-macros check-macros-fault \
-    scan-shift-eco check-targets-eco equiv-eco
+    scan-shift-eco check-targets-eco equiv-eco equiv-eco-fault
 
 eco-checks:
 	@mkdir -p $(CHECKS_BUILD)

@@ -87,3 +87,10 @@ early: $(FLOW_BUILD)/place.def
 
 .PHONY: flow
 flow: place image check-floorplan
+
+# Placement picture by unit for the README (needs matplotlib)
+doc/images/kvu_engine_placed.png: $(FLOW_BUILD)/final.def scripts/placement_picture.py flow/settings.tcl
+	python3 scripts/placement_picture.py $(FLOW_BUILD)/final.def $@ > $(FLOW_BUILD)/placement_picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/placement_picture.log; exit 1)
+
+.PHONY: picture
+picture: doc/images/kvu_engine_placed.png
