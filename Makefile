@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 include scripts/kit.mk
 include eco/eco.mk
