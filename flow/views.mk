@@ -53,6 +53,7 @@ $(VIEW_DIR)/$(VIEW_CELL).gds: kvu_always
 $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_DIR)/$(VIEW_CELL).v $(VIEW_DIR)/$(VIEW_CELL)_phys.v $(VIEW_DIR)/obstructions.txt &: \
         $(VIEW_DIR)/database.md5 flow/views/abstract.tcl
 	$(call view_session,flow/views/abstract.tcl,abstract)
+	@sed -i '1s|^# generated-by.*|# Abstract of the routed kvu_engine, written by make views (flow/views/abstract.tcl)|' $(VIEW_DIR)/$(VIEW_CELL).lef
 
 $(VIEW_DIR)/lef_check.txt: $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_DIR)/$(VIEW_CELL).v $(VIEW_DIR)/obstructions.txt flow/views/check_lef.py
 	@python3 flow/views/check_lef.py --netlist $(VIEW_DIR)/$(VIEW_CELL).v --obstructions $(VIEW_DIR)/obstructions.txt \
@@ -86,6 +87,7 @@ $(VIEW_DIR)/model_func.sdc: $(VIEW_DIR)/$(VIEW_CELL)_func.sdc flow/views/sdc.py
 # Timing models, each corner in a session of its own
 $(VIEW_DIR)/$(VIEW_CELL)_%.lib: $(VIEW_DIR)/$(VIEW_CELL).spef $(VIEW_DIR)/model_func.sdc flow/views/model.tcl
 	$(call view_session,flow/views/model.tcl,model_$*,VIEW_CORNER=$(call view_upper,$*))
+	@sed -i '1s|^/\* generated-by.*|/* Timing model of the routed kvu_engine, written by make views (flow/views/model.tcl) */|' $@
 
 # Port slacks under the project's and the hand-off constraints, with the flow's timer and with
 # OpenROAD's, which sign-off runs

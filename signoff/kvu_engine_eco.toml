@@ -106,3 +106,17 @@ output_ns = [0.0, 0.625]
 module = "kvu_inflight_table"
 text = ["end else if (d_to_finish) begin"]
 reason = "slot select sets exactly one of the five stage-6 destinations with every result, so an update of an entry always takes one of the arms before this last else"
+
+# hand-off views of the ECO database, written by make views
+
+[[rebuilt]]
+committed = "views/kvu_engine.lef"
+built = "build/views/kvu_engine_eco/kvu_engine.lef"
+
+[[rebuilt]]
+committed = "views/kvu_engine_*.lib"
+built = "build/views/kvu_engine_eco/kvu_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/kvu_engine_*.sdc"
+built = "build/views/kvu_engine_eco/kvu_engine_*.sdc"
