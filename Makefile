@@ -100,7 +100,7 @@ signoff-frozen: gds finish
 	$(SIGNOFF) run signoff/kvu_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-signoff-eco: eco
+signoff-eco: eco views
 	@status=0; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(SIGNOFF) run signoff/kvu_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \

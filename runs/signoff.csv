@@ -18,3 +18,22 @@ kvu_engine,setup_slack_ns,0.084637
 kvu_engine,synth_cells,106548
 kvu_engine,timed_endpoints,131364
 kvu_engine,wire_length_um,1.34648e+06
+kvu_engine-eco,bench_get_hit_latency_cycles,10
+kvu_engine-eco,bench_header_read_latency_cycles,9
+kvu_engine-eco,bench_lookups_per_kcycle,1000
+kvu_engine-eco,bench_mixed_lookups_per_kcycle,551.6
+kvu_engine-eco,bench_mixed_updates_per_kcycle,62.4
+kvu_engine-eco,bench_updates_per_kcycle,134.7
+kvu_engine-eco,cell_area_um2,21182.2
+kvu_engine-eco,core_area_um2,53173.8
+kvu_engine-eco,die_area_um2,54195.6
+kvu_engine-eco,excepted_endpoints,892
+kvu_engine-eco,exceptions,18
+kvu_engine-eco,hold_slack_ns,0.010634
+kvu_engine-eco,max_delays_ns,11.25
+kvu_engine-eco,period_ns,1.25
+kvu_engine-eco,power_mw,97.7385
+kvu_engine-eco,setup_slack_ns,0.061001
+kvu_engine-eco,synth_cells,128151
+kvu_engine-eco,timed_endpoints,131364
+kvu_engine-eco,wire_length_um,1.34757e+06
