@@ -24,6 +24,14 @@ Run                  Stage reached        WNS ps    TNS ps    Hold ps     Overfl
 run 1                ce07880, FAIL
 ``first_pass.rst``   whole sign-off,      +84.6     0         +8.6        0            0      38,027
 run 2                07528c4, PASS
+``scan_order.rst``   GDS, chains by       +58.5     0         +8.2        1 gcell      0      n/a
+                     clock arrival (not                                   (allowed)
+                     kept)
+``frozen.rst``       whole sign-off with  +84.6     0         +8.6        0            0      38,027
+                     ``--release``,
+                     6d4dd25, PASS
+``eco.rst``          whole ECO sign-off,  +61.0     0         +10.6       0            0      38,068
+                     6ab9030, PASS
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's
@@ -33,7 +41,7 @@ at the keep-out, which run B's floorplan removes.
 The synthesis row is the synthesizer's own estimate with ideal clocks, and the placement row is on
 estimated wires before the clock tree, both at RTL 20f9193. Records: ``synthesis.rst``, ``bench.rst``,
 ``floorplan_check.rst``, ``pdn.rst``, ``equiv.rst``, ``checks.rst``, ``cts.rst``, ``route.rst``,
-``first_pass.rst``. The rows of ``first_pass.rst`` are the sign-off command's own figures on
+``first_pass.rst``, ``scan_order.rst``, ``frozen.rst``, ``eco.rst``, ``views.rst``. The rows of ``first_pass.rst`` are the sign-off command's own figures on
 extracted wires (area from the flow's report), and ``signoff.csv`` holds the figures that run 2
 recorded.
 

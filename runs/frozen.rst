@@ -111,7 +111,7 @@ m_axi, setup / hold       +84.6 /   setup as above. Hold on ``m_axi_rdata`` into
                           +15.3 ps  channel's skid buffer, against the registers' clock at FF.
                                     A hold buffer per bit if the top's minimum delay is 0
 ring, setup / hold        +5,252 /  ``ring_load`` into the shift register at 100 MHz, and
-                          +120.3 ps ``ring_so`` from bit 0. Nothing needed
+                          +120 ps   ``ring_so`` from bit 0. Nothing needed
 ========================  ========  ============================================================
 
 Hold paths are given at FF, where they are worst, except the one at SS that the closing run names.

@@ -7,21 +7,21 @@ with the kit's own extraction rules and layer RC (``VIEW_RCX``, ``VIEW_RC``) wri
 frozen database. The figures below are from both sets, built at commit cafa03d. The small views of
 the ECO database are committed under ``views/``.
 
-=========================  ==============================  ============================================
-View                       File                            How it is made
-=========================  ==============================  ============================================
-GDS                        ``kvu_engine.gds``              the flow's own, linked
-LEF abstract               ``kvu_engine.lef``              abstract of the routed database, with the
-                                                           keep-out's M1 to M5 obstruction written in
-                                                           and VDD and VSS on the M8 and M9 straps
-netlist                    ``kvu_engine.v``                without fill, tap and decap cells
-netlist, physical          ``kvu_engine_phys.v``           every cell, with supply ports
-SPEF                       ``kvu_engine.spef``             one extraction (ASAP7 has one set of rules)
-Liberty, SS, TT, FF        ``kvu_engine_{ss,tt,ff}.lib``   one session per corner, functional mode,
-                                                           from an SDC without driving cells
-SDC, func and shift        ``kvu_engine_{func,shift}.sdc`` the project's SDC with the sign-off helper
-                                                           replaced by a fixed reference register
-=========================  ==============================  ============================================
+=========================  ===============================  ============================================
+View                       File                             How it is made
+=========================  ===============================  ============================================
+GDS                        ``kvu_engine.gds``               the flow's own, linked
+LEF abstract               ``kvu_engine.lef``               abstract of the routed database, with the
+                                                            keep-out's M1 to M5 obstruction written in
+                                                            and VDD and VSS on the M8 and M9 straps
+netlist                    ``kvu_engine.v``                 without fill, tap and decap cells
+netlist, physical          ``kvu_engine_phys.v``            every cell, with supply ports
+SPEF                       ``kvu_engine.spef``              one extraction (ASAP7 has one set of rules)
+Liberty, SS, TT, FF        ``kvu_engine_{ss,tt,ff}.lib``    one session per corner, functional mode,
+                                                            from an SDC without driving cells
+SDC, func and shift        ``kvu_engine_{func,shift}.sdc``  the project's SDC with the sign-off helper
+                                                            replaced by a fixed reference register
+=========================  ===============================  ============================================
 
 Two builds of the frozen set from empty folders gave byte-identical LEF, Liberty, SDC, SPEF and
 netlists. The own LEF check passes on both sets (obstructions cover the database's shapes, VDD and

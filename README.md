@@ -5,57 +5,69 @@ storage NIC. Requests arrive on a 256-bit AXI4-Stream, are hashed and looked up 
 cache of 16 slot SRAMs and 2 tag SRAMs, and every update writes its value out of place to a log
 over a 256-bit AXI4 master before one 8-byte slot write-through swaps it in. An in-flight table of
 32 bucket locks, a retry queue and a persist queue keep each bucket's requests and completions in
-arrival order. It is one flat block on ASAP7 at 800 MHz with 21 SRAM macros.
+arrival order. It is one flat block of 285.120 x 190.080 um on ASAP7 at 800 MHz with 21 SRAM
+macros.
 
-![Routed layout, run 2 of runs/first_pass.rst](doc/images/kvu_engine_routed.png)
+<img src="doc/images/kvu_engine_placed.png" alt="Placement of the frozen database, cells coloured by unit" width="560">
 
-The block is **signed off**: the whole sign-off run of commit 07528c4 ended `SIGNOFF PASS` in both
-modes at every corner (`runs/first_pass.rst`, run 2). The specification
-is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst` (design, floorplan, clocking,
-sizes); `doc/design_review.rst` keeps the review table.
+The picture is the placement of the frozen database, made by `make picture`. The routed layout is
+`doc/images/kvu_engine_routed.png`.
 
-**RTL freeze.** The RTL is frozen as of commit c6cee0d (the last change to `rtl/`). From here on an
-RTL change needs a reason from a report, a review finding or a failing test, given in its commit
-message. At 52% utilization the frozen netlist gives an outline of 285.120 x 190.080 um
-(`doc/plan.rst`, Outline).
+There are two databases. The **frozen database** (commit 6d4dd25, `make frozen`) is **signed off**:
+its closing run, `make signoff` with `--release` in a clean clone, ended `SIGNOFF PASS` in both
+modes at every corner (`runs/frozen.rst`). The **kit-update ECO database** (`make eco`) replaces
+the cells that the kit update bans and is repaired at the raised M2 to M4 capacitance on the frozen
+database, with its outline, pins and SRAMs fixed. Its whole sign-off run (`kvu_engine-eco`, with `--record`) ended `SIGNOFF PASS` in both modes at every corner (`runs/eco.rst`). Its release run has not been made, so release 1.0 is not declared.
+
+The specification is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst` (design,
+floorplan, clocking, sizes). `doc/design_review.rst` keeps the review table, and
+`doc/integration.rst` the notes for the chip that instantiates the block. The RTL is frozen as of
+commit c6cee0d.
 
 ## Targets and results
 
-Figures are from whole sign-off run 2 of `runs/first_pass.rst`, made by `make signoff` in a clean
-clone of commit 07528c4, unless the source says otherwise.
+Frozen: the closing run of commit 6d4dd25 (`runs/frozen.rst`). ECO: the whole `kvu_engine-eco` run with `--record` at commit 6ab9030
+(`runs/eco.rst`). Own checks: `make checks` and `make eco-checks` on the same databases.
 
-| Target (specification) | Result | Source |
-|---|---|---|
-| lookups per kcycle >= 1000 | 1000.0 (no margin) | bench run `workload`, sign-off `bench` |
-| updates per kcycle >= 125 | 134.7 | same |
-| header read within 9 cycles of acceptance | 9 | bench run `latency` |
-| setup at SS with 5% OCV, 35 ps uncertainty | +84.6 ps | sign-off `slack`, 36 of 36 |
-| hold at FF and SS, 8 ps uncertainty | +8.6 ps | same |
-| slew, capacitance, fanout | met, 0 pins over | sign-off `electrical` |
-| port registers near the clock mean | 22.1 ps at SS (limit 62.5); our own check 22.2 ps against 30 | sign-off `clocks`, `make checks` |
-| static IR drop 2.5% per rail, 1.2 mW per SRAM | 1.43% VDD, at bumps 47.5 um apart | sign-off `ir` |
-| DRC, LVS | pass (DRC on 116 of 580 windows; LVS traced to cell pins, no device extraction) | sign-off `drc`, `lvs` |
-| SLVT at most 32% of instances | 1.7% | `make checks` (check-targets) |
-| starting utilization 52% | 52.1% at the floorplan | `make checks` (check-floorplan) |
-| keep-out empty, pins on their edges, M2 to M7 signals | pass | `make checks` |
-| scan shift through all 17 chains, no unknown control output after reset | pass | `make checks` (scan-shift, xcheck) |
-| netlist equal to the RTL | proved (5 of 96,956 points by 20,000 random cycles) | sign-off `equiv`, `rtl`, `gatesim` |
-| coverage 90% of lines and branches | 100% lines, 99.8% branches | sign-off `coverage` |
-| mutants: 26 of 30 overall, 14 of 20 control | 28 of 30, 17 of 20 | sign-off `mutants` |
-| about 50,000 instances | 106,548 synthesized cells, 128,151 placed (SRAMs and taps aside); INFLIGHT_ENTRIES at its minimum of 32 | sign-off figures, `runs/synthesis.rst` |
-| power | 97.5 mW on the workload run at 800 MHz | sign-off `power` |
+| Target (specification) | Frozen database | ECO database | Source |
+|---|---|---|---|
+| lookups per kcycle >= 1000 | 1000.0 (no margin) | same RTL | bench run `workload` |
+| updates per kcycle >= 125 | 134.7 | same RTL | same |
+| header read of a cache hit within 9 cycles | 9 | same RTL | bench run `latency`, goal |
+| die area <= 54,196 um2 (outline at RTL freeze) | 54,196 | 54,196 | sign-off `placement`, goal |
+| setup at SS, 5% OCV, 35 ps uncertainty | +84.6 ps | +61.0 ps | sign-off `slack`, 36 items |
+| hold at SS, TT and FF, 8 ps uncertainty | +8.6 ps | +10.6 ps | same |
+| slew, capacitance, fanout | 0 pins over | 0 pins over | sign-off `electrical` |
+| port registers near the clock mean | 22.1 ps (at most 62.5); own 22.2 against 30 | within 62.5; own 22.2 against 30 | sign-off `clocks`, own check-targets |
+| static IR drop <= 2.5% per rail | VDD 1.43%, VSS 1.12% | VDD 1.43%, VSS 1.12% | sign-off `ir` |
+| DRC, LVS | pass (DRC on 116 of 580 windows; LVS without device extraction) | pass (same sampling) | sign-off `drc`, `lvs` |
+| no banned cell (kit update) | 754 XOR2/XNOR2 | 0 | own `check-banned` |
+| outline, pins, pin order, SRAM places as frozen | | unchanged | sign-off `frozen`, own `check-macros` |
+| netlist equal to the RTL / to the frozen netlist | proved (5 of 96,956 points by random cycles) | proved equal to the frozen netlist and to the RTL | sign-off `equiv`, `rtl`; own `equiv-eco` |
+| coverage 90% of lines and branches | 100% lines, 99.8% branches | same RTL | sign-off `coverage` |
+| mutants: 26 of 30 overall, 14 of 20 control | 28 of 30, 17 of 20 | same RTL | sign-off `mutants` |
+| SLVT at most 32% of instances | 1.7% | 1.7% | own check-targets |
+| scan shift through all 17 chains | pass | pass | own scan-shift |
+| about 50,000 instances | 106,548 synthesized cells, 128,151 placed; INFLIGHT_ENTRIES at its minimum of 32 | 754 cells replaced by 1,508; 1,629 added in all, 754 removed | sign-off figures |
+| power | 97.5 mW on the workload run | 97.7 mW | sign-off `power` |
+
+Paths through an SRAM rest on its typical-only view at every corner and are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification and review table, the two Murphi models of the ordering rules
+Closed: the specification and review table, the Murphi models of the ordering rules
 (`make model`), the reference model and twelve-run testbench with coverage and mutants at their
-bars, the full RTL (frozen), constraints for both modes, synthesis, the floorplan, power grid,
-scan, placement, clock tree, routing, fill and GDS, and a whole sign-off run in both modes.
-Open: the size stays about 2.5 times the planned 50,000 instances at the smallest sizing parameter
-(the plan's size is corrected in `runs/synthesis.rst`), and the kit update ECO has not started.
-Known weaknesses: the lookup rate meets its bar with no margin, 3,851 scan hops still join flops
-of different clock leaves, which costs about 2,100 hold buffers in shift mode, and the SRAM timing
-views are typical only, so their paths are estimates at every corner.
+bars, the frozen RTL, constraints for both modes, the layout to GDS, the frozen database signed off
+with the release bars, the worst paths on record (`runs/frozen_paths.txt`), the placement picture,
+the kit update scripted from the installed kit (`make kit`), the ECO (`make eco`) and its own
+checks, and the hand-off views (`make views`, committed under `views/`). The ECO database passed its whole sign-off with its figures recorded, and its views equal a fresh build (`--only rebuilt`).
+
+Open: the release run (`--release`) of the ECO configuration, and so release 1.0. A whole run takes about two hours and most of the machine's memory, and two side by side ran out of it. The frozen figures were not written again with `--record`, since they equal run 2's, which the closing run's record check compared.
+
+Known weaknesses: the size stays about 2.5 times the planned 50,000 instances at the smallest sizing
+parameter, the lookup rate meets its bar with no margin, 3,851 scan hops join flops of different
+clock leaves (about 2,500 hold buffers end on scan inputs; ordering the chains by clock arrival was
+tried and not kept, `runs/scan_order.rst`), and the SRAM timing views are typical only.
 
 ## Using it
 
@@ -64,12 +76,19 @@ views are typical only, so their paths are estimates at every corner.
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish`, `make gds` | flow stages, each from the one before |
-| `make checks` | own checks: four-state reset, scan shift, floorplan and target checks |
-| `make equiv` | equivalence of the placed netlist with the RTL |
+| `make frozen` | the frozen database: routed database, netlist, DEF and GDS under `build/flow` |
+| `make kit`, `make check-kit` | the changed kit under `build/kit`, and its compare with the installed kit |
+| `make eco` | the kit update by ECO on the frozen database, under `build/eco` |
+| `make views` | hand-off views of the ECO database (`VIEW_DB` and `VIEW_NAME` for the frozen one) |
+| `make checks`, `make eco-checks` | own checks of the frozen and the ECO database |
+| `make equiv`, `make equiv-eco` | equivalence of the placed netlist with the RTL, and of the ECO netlist with the RTL and the frozen netlist |
 | `make early` | early sign-off on the placed design |
-| `make signoff` | the layout rebuilt to GDS, the own checks and the whole sign-off run (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff` | both databases to GDS, the own checks and both whole sign-off runs (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make picture` | the placement picture (needs matplotlib) |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 The project needs the sign-off command `signoff`, which judges every level; only its
-`SIGNOFF PASS` counts as signed off. Synthesis, place and route, simulation and equivalence use
-the tools named in `tools/README.rst`. Run records are in `runs/`.
+`SIGNOFF PASS` counts as signed off. A whole run of this block takes about two hours with `-j 4`
+and most of a 48 GB machine, so the two configurations are run one after the other. Synthesis,
+place and route, simulation and equivalence use the tools named in `tools/README.rst`. Run records
+are in `runs/`.
