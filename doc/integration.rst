@@ -603,8 +603,8 @@ figures are estimates.
      - Frozen database
      - ECO database
    * - Sign-off verdict
-     - ``SIGNOFF PASS`` with ``--release``
-     - ``SIGNOFF PASS`` with ``--record``
+     - ``SIGNOFF PASS`` with ``--release`` (release 1.0)
+     - ``SIGNOFF PASS`` with ``--release`` (release 1.0)
    * - Setup slack, functional mode at SS
      - +84.6 ps
      - +61.0 ps

@@ -32,6 +32,9 @@ run 2                07528c4, PASS
                      6d4dd25, PASS
 ``eco.rst``          whole ECO sign-off,  +61.0     0         +10.6       0            0      38,068
                      6ab9030, PASS
+``release-1.0.rst``  both with            +84.6 /   0         +8.6 /      0            0      38,027 /
+                     ``--release``,       +61.0               +10.6                            38,068
+                     104cc75, PASS
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's

@@ -38,6 +38,10 @@ Record compared 21 figures with ``runs/signoff.csv``, all within 2%, since the d
 recorded in run 2. The release bars (nothing open, the record compared) held. The figures were not
 written again with ``--record``, because they equal the recorded ones.
 
+A second release run, ``make signoff-frozen SIGNOFF_ARGS=--release`` in the working copy at
+commit 104cc75 (release 1.0, ``runs/release-1.0.rst``), found the database up to date and ended
+``SIGNOFF PASS kvu_engine: 29 passed``, lock included, with every figure below unchanged.
+
 =====  ======  ==========  ==========
 Mode   Corner  Setup (ps)  Hold (ps)
 =====  ======  ==========  ==========

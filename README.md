@@ -13,11 +13,12 @@ macros.
 The picture is the placement of the frozen database, made by `make picture`. The routed layout is
 `doc/images/kvu_engine_routed.png`.
 
-There are two databases. The **frozen database** (commit 6d4dd25, `make frozen`) is **signed off**:
-its closing run, `make signoff` with `--release` in a clean clone, ended `SIGNOFF PASS` in both
-modes at every corner (`runs/frozen.rst`). The **kit-update ECO database** (`make eco`) replaces
-the cells that the kit update bans and is repaired at the raised M2 to M4 capacitance on the frozen
-database, with its outline, pins and SRAMs fixed. Its whole sign-off run (`kvu_engine-eco`, with `--record`) ended `SIGNOFF PASS` in both modes at every corner (`runs/eco.rst`). Its release run has not been made, so release 1.0 is not declared.
+There are two databases, and both are **signed off** in **release 1.0** (commit 104cc75,
+`runs/release-1.0.rst`). The **frozen database** (`make frozen`) is the layout of commit 6d4dd25,
+rebuilt unchanged since. The **kit-update ECO database** (`make eco`) replaces the cells that the
+kit update bans and is repaired at the raised M2 to M4 capacitance on the frozen database, with its
+outline, pins and SRAMs fixed. At commit 104cc75 each passed its whole sign-off with `--release`,
+`SIGNOFF PASS` in both modes at every corner (`runs/frozen.rst`, `runs/eco.rst`).
 
 The specification is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst` (design,
 floorplan, clocking, sizes). `doc/design_review.rst` keeps the review table, and
@@ -26,8 +27,10 @@ commit c6cee0d.
 
 ## Targets and results
 
-Frozen: the closing run of commit 6d4dd25 (`runs/frozen.rst`). ECO: the whole `kvu_engine-eco` run with `--record` at commit 6ab9030
-(`runs/eco.rst`). Own checks: `make checks` and `make eco-checks` on the same databases.
+Frozen: the release run of commit 104cc75, whose figures equal those of the closing run of commit
+6d4dd25 (`runs/frozen.rst`). ECO: the release run of `kvu_engine-eco` at commit 104cc75, whose
+figures equal the `--record` run at commit 6ab9030 (`runs/eco.rst`). Own checks: `make checks` and
+`make eco-checks` on the same databases.
 
 | Target (specification) | Frozen database | ECO database | Source |
 |---|---|---|---|
@@ -60,9 +63,14 @@ Closed: the specification and review table, the Murphi models of the ordering ru
 bars, the frozen RTL, constraints for both modes, the layout to GDS, the frozen database signed off
 with the release bars, the worst paths on record (`runs/frozen_paths.txt`), the placement picture,
 the kit update scripted from the installed kit (`make kit`), the ECO (`make eco`) and its own
-checks, and the hand-off views (`make views`, committed under `views/`). The ECO database passed its whole sign-off with its figures recorded, and its views equal a fresh build (`--only rebuilt`).
+checks, and the hand-off views (`make views`, committed under `views/`). Both databases passed their whole sign-off with the release bars at commit 104cc75, which is
+release 1.0 (`runs/release-1.0.rst`), and the ECO views equal a fresh build (`rebuilt`).
 
-Open: the release run (`--release`) of the ECO configuration, and so release 1.0. A whole run takes about two hours and most of the machine's memory, and two side by side ran out of it. The frozen figures were not written again with `--record`, since they equal run 2's, which the closing run's record check compared.
+Open: no sign-off item is open or pending. The frozen rows of `runs/signoff.csv` are those of
+run 2 of the first pass (commit 07528c4) and were not written again with `--record`; the frozen
+database's release runs at 6d4dd25 and 104cc75 compared its figures with them and found them
+within 2%. The instance count stays far above its estimate (below). The repository keeps no tags,
+so release 1.0 is named by its commit and not tagged.
 
 Known weaknesses: the size stays about 2.5 times the planned 50,000 instances at the smallest sizing
 parameter, the lookup rate meets its bar with no margin, 3,851 scan hops join flops of different
