@@ -8,6 +8,8 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/kit.mk
 include eco/eco.mk
+include tools/area.mk
+include scripts/hazard.mk
 -include model/murphi/model.mk
 
 BENCH_BUILD = build/bench
