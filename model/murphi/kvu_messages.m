@@ -1,8 +1,12 @@
 -- kvu_engine update protocol, message level
 
 const
+  -- Compact engine: a PUT or DELETE that owns an entry keeps its key in its
+  -- retry row until the entry is released.
+  KEY_IN_ROW: false;
+
   ENTRY_COUNT: 2;
-  ROW_COUNT: 2;
+  ROW_COUNT: KEY_IN_ROW ? ENTRY_COUNT + 1 : 2;
   PERSIST_DEPTH: 2;
   SLOT_COUNT: 2;
   REQUEST_COUNT: 4;
@@ -232,6 +236,11 @@ begin
   endfor;
   list.count := list.count - 1;
   undefine list.item[list.count];
+end;
+
+function KeyInRow(r: RequestId): boolean;
+begin
+  return KEY_IN_ROW & request[r].op != OP_GET;
 end;
 
 -- cache
@@ -477,15 +486,18 @@ begin
 end;
 
 -- The lock passes to the bucket's oldest waiter, then to the entry wait list.
+-- A key owner's row is freed here, and a GET that takes the entry frees its
+-- own row too.
 procedure Release(e: EntryId);
 var r: RequestId;
     holder: EntryId;
     waiters: WaitList;
 begin
+  if KeyInRow(entry[e].owner) then rowsFree := rowsFree + 1; endif;
   if entry[e].waiters.count > 0 then
     r := entry[e].waiters.item[0];
     Pop(entry[e].waiters);
-    rowsFree := rowsFree + 1;
+    if !KeyInRow(r) then rowsFree := rowsFree + 1; endif;
     Own(e, r);
     return;
   endif;
@@ -507,7 +519,7 @@ begin
   if entryWait.count > 0 then
     r := entryWait.item[0];
     Pop(entryWait);
-    rowsFree := rowsFree + 1;
+    if !KeyInRow(r) then rowsFree := rowsFree + 1; endif;
     Own(e, r);
   endif;
 end;
@@ -793,6 +805,7 @@ ruleset kind: Kind; logOk: boolean do
         Complete(GetResult(r, cache[FindWay(b)].slot));
       endif;
     else
+      if KeyInRow(r) then rowsFree := rowsFree - 1; endif;
       e := FreeEntry();
       Own(e, r);
       Lookup(e);
@@ -993,3 +1006,19 @@ invariant "a present entry names its own way"
 
 invariant "memory holds the reference table when idle"
   Quiet() -> forall b: Bucket do memory[b] = reference[b] endforall;
+
+function RowsHeld(): RequestCount;
+var n: RequestCount;
+begin
+  n := entryWait.count;
+  for e: EntryId do
+    n := n + entry[e].waiters.count;
+    if !isundefined(entry[e].owner) then
+      if KeyInRow(entry[e].owner) then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "rows free are those not held by waiters or key owners"
+  rowsFree = ROW_COUNT - RowsHeld();

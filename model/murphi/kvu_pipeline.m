@@ -1,8 +1,16 @@
 -- kvu_engine lookup pipeline, cycle by cycle
 
 const
+  -- Compact engine: a PUT or DELETE that owns an entry keeps its key in its
+  -- retry row until the entry is released, and the key check reads that row
+  -- KEY_DELAY cycles after the header beat. The engine waits four cycles, the
+  -- distance from a stage 3 grant to stage 6. Here stage 3 takes one cycle
+  -- and stage 6 is folded into stage 5, so that distance is two.
+  KEY_IN_ROW: false;
+  KEY_DELAY: 2;
+
   ENTRY_COUNT: 2;
-  ROW_COUNT: 2;
+  ROW_COUNT: KEY_IN_ROW ? ENTRY_COUNT + 1 : 2;
   PERSIST_DEPTH: 3;
   SLOT_COUNT: 2;
   REQUEST_COUNT: 4;
@@ -27,6 +35,8 @@ type
   RequestId: 0..REQUEST_COUNT-1;
   RequestCount: 0..REQUEST_COUNT;
   RowCount: 0..ROW_COUNT;
+  RowId: scalarset(ROW_COUNT);
+  KeyDelay: 0..KEY_DELAY;
   SlotPos: 0..SLOT_COUNT-1;
   SlotRef: 0..SLOT_COUNT;
   WayId: 0..1;
@@ -87,7 +97,7 @@ type
   end;
 
   EntryState: enum { REISSUE, IN_PIPE, FILL_BLOCKED, FILL_WAIT, FILL_READY,
-                     HEADER_WAIT, COMMIT_WAIT, DONE };
+                     HEADER_WAIT, KEY_WAIT, COMMIT_WAIT, DONE };
 
   Entry: record
     owner: RequestId;
@@ -99,8 +109,16 @@ type
     view: Slots;
     fill: Slots;
     readOut: boolean;
+    row: RowId;
+    keyDelay: KeyDelay;
     result: Completion;
     waiters: WaitList;
+  end;
+
+  -- retry row as seen by the key check (holder undefined: free)
+  Row: record
+    holder: RequestId;
+    key: Key;
   end;
 
   -- stage 4 and stage 5 registers
@@ -134,6 +152,8 @@ var
   issued: RequestCount;
   front: RequestCount;
   rowsFree: RowCount;
+  row: array [RowId] of Row;
+  rowWritten: boolean;
 
   entry: array [EntryId] of Entry;
   entryWait: WaitList;
@@ -242,6 +262,66 @@ begin
   endfor;
   list.count := list.count - 1;
   undefine list.item[list.count];
+end;
+
+-- retry rows
+
+function KeyInRow(r: RequestId): boolean;
+begin
+  return KEY_IN_ROW & request[r].op != OP_GET;
+end;
+
+function HasRow(r: RequestId): boolean;
+begin
+  return exists i: RowId do
+    !isundefined(row[i].holder) & row[i].holder = r
+  endexists;
+end;
+
+function RowOf(r: RequestId): RowId;
+begin
+  for i: RowId do
+    if !isundefined(row[i].holder) then
+      if row[i].holder = r then return i; endif;
+    endif;
+  endfor;
+  error "request without a row";
+end;
+
+-- Rows are a scalarset, so taking any free one stands for every choice of
+-- the free list.
+procedure TakeRow(r: RequestId);
+var taken: boolean;
+begin
+  rowsFree := rowsFree - 1;
+  if KEY_IN_ROW then
+    taken := false;
+    for i: RowId do
+      if !taken & isundefined(row[i].holder) then
+        row[i].holder := r;
+        taken := true;
+      endif;
+    endfor;
+    if !taken then error "admission without a free row"; endif;
+  endif;
+end;
+
+procedure FreeRow(r: RequestId);
+begin
+  rowsFree := rowsFree + 1;
+  if KEY_IN_ROW then
+    if !HasRow(r) then error "row freed twice"; endif;
+    undefine row[RowOf(r)];
+  endif;
+end;
+
+-- the context goes into the row at stage 6
+procedure WriteRow(r: RequestId);
+begin
+  if KEY_IN_ROW then
+    row[RowOf(r)].key := request[r].key;
+    rowWritten := true;
+  endif;
 end;
 
 -- cache
@@ -511,6 +591,7 @@ begin
   entry[e].state := REISSUE;
   entry[e].next := 0;
   entry[e].readOut := false;
+  if KeyInRow(r) then entry[e].row := RowOf(r); endif;
 end;
 
 procedure Finish(e: EntryId; c: Completion);
@@ -535,19 +616,22 @@ begin
   if entryWait.count > 0 then
     r := entryWait.item[0];
     Pop(entryWait);
-    rowsFree := rowsFree + 1;
+    if !KeyInRow(r) then FreeRow(r); endif;
     Own(e, r);
   endif;
 end;
 
+-- The owner's row is freed here, and a GET that takes the entry frees its
+-- own row as well.
 procedure Release(e: EntryId);
 var r: RequestId;
     waiters: WaitList;
 begin
+  if KeyInRow(entry[e].owner) then FreeRow(entry[e].owner); endif;
   if entry[e].waiters.count > 0 then
     r := entry[e].waiters.item[0];
     Pop(entry[e].waiters);
-    rowsFree := rowsFree + 1;
+    if !KeyInRow(r) then FreeRow(r); endif;
     Own(e, r);
     return;
   endif;
@@ -717,6 +801,8 @@ begin
   issued := 0;
   front := 0;
   rowsFree := ROW_COUNT;
+  undefine row;
+  rowWritten := false;
 
   undefine entry;
   for e: EntryId do entry[e].waiters.count := 0; endfor;
@@ -768,11 +854,52 @@ ruleset kind: Kind do
   endrule;
 endruleset;
 
--- memory, with any latency
+-- the record header's key against the request key
+procedure KeyCheck(e: EntryId; k: Key);
+begin
+  if RecordKey(entry[e].view[entry[e].target].pointer) = k then
+    entry[e].state := COMMIT_WAIT;
+  else
+    entry[e].next := entry[e].target + 1;
+    undefine entry[e].target;
+    undefine entry[e].view;
+    undefine entry[e].way;
+    undefine entry[e].present;
+    undefine entry[e].keyDelay;
+    entry[e].state := REISSUE;
+  endif;
+end;
+
+-- a header beat registered in this cycle
+function BeatRegistered(): boolean;
+begin
+  for e: EntryId do
+    if Wants(e, KEY_WAIT) then
+      if entry[e].keyDelay = KEY_DELAY then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure ReadKey(e: EntryId);
+var i: RowId;
+begin
+  i := entry[e].row;
+  assert !isundefined(row[i].holder) "key check reads a free row";
+  assert row[i].holder = entry[e].owner "key check reads a row that its owner does not hold";
+  assert !isundefined(row[i].key) "key check reads a row before its context";
+  assert row[i].key = request[entry[e].owner].key "key check reads another key";
+  assert !rowWritten "key read meets a row write on the retry port";
+  undefine entry[e].keyDelay;
+  KeyCheck(e, row[i].key);
+end;
+
+-- memory, with any latency; the read channel takes one header beat a cycle
 
 ruleset e: EntryId do
   rule "read response"
     !isundefined(entry[e].owner) & entry[e].readOut
+    & !(entry[e].state = HEADER_WAIT & BeatRegistered())
   ==>
   var r: RequestId;
   begin
@@ -782,15 +909,11 @@ ruleset e: EntryId do
       entry[e].fill := memory[RequestBucket(r)];
       entry[e].state := FILL_READY;
     elsif entry[e].state = HEADER_WAIT then
-      if RecordKey(entry[e].view[entry[e].target].pointer) = request[r].key then
-        entry[e].state := COMMIT_WAIT;
+      if KEY_IN_ROW then
+        entry[e].state := KEY_WAIT;
+        entry[e].keyDelay := KEY_DELAY;
       else
-        entry[e].next := entry[e].target + 1;
-        undefine entry[e].target;
-        undefine entry[e].view;
-        undefine entry[e].way;
-        undefine entry[e].present;
-        entry[e].state := REISSUE;
+        KeyCheck(e, request[r].key);
       endif;
     else
       error "read response that the entry does not expect";
@@ -855,6 +978,7 @@ var old: array [EntryId] of Entry;
     stale: boolean;
     holder: EntryRef;
     e: EntryRef;
+    beat: boolean;
 begin
   -- stage 5 matches against the table as registered
   old := entry;
@@ -862,6 +986,10 @@ begin
   wrote := false;
   pushed := false;
   undefine read;
+
+  -- No request that may write its row at stage 6 enters stage 3 in the cycle
+  -- of a header beat, so that the row write cannot meet the key read.
+  beat := BeatRegistered();
 
   -- stage 3 port: fill install, commit, entry reissue, new request
   winner := ENTRY_COUNT;
@@ -890,8 +1018,8 @@ begin
         read.entry := winner;
         read.stale := false;
         read.view := ViewOf(cache, RequestBucket(entry[winner].owner));
-      elsif front < issued & rowsFree > 0 & (!RESERVE_PERSIST | PersistRoom()) then
-        rowsFree := rowsFree - 1;
+      elsif front < issued & rowsFree > 0 & (!RESERVE_PERSIST | PersistRoom()) & !beat then
+        TakeRow(front);
         if RESERVE_PERSIST then persistReserved := persistReserved + 1; endif;
         read.request := front;
         read.owned := false;
@@ -957,40 +1085,45 @@ begin
       endfor;
 
       if ENTRY_WAIT_FIRST & oldEntryWait.count > 0 then
+        WriteRow(r);
         Append(entryWait, r);
 
       elsif holder != ENTRY_COUNT then
         -- the lock may have been released in this very cycle
         if isundefined(entry[holder].owner) & JOIN_AT_RELEASE then
-          rowsFree := rowsFree + 1;
+          if KeyInRow(r) then WriteRow(r); else FreeRow(r); endif;
           Own(holder, r);
         elsif LockOf(b) != ENTRY_COUNT | !JOIN_AT_RELEASE then
+          WriteRow(r);
           Append(entry[holder].waiters, r);
         else
+          WriteRow(r);
           Append(entryWait, r);
         endif;
 
       elsif oldEntryWait.count > 0 | e = ENTRY_COUNT then
+        WriteRow(r);
         Append(entryWait, r);
 
       elsif stale then
         request[r].retries := request[r].retries + 1;
         if request[r].retries > RETRY_LIMIT then
-          rowsFree := rowsFree + 1;
+          FreeRow(r);
           CompleteAtStageSix(b, Plain(r, ST_RETRY_LIMIT));
         else
+          WriteRow(r);
           Append(entryWait, r);
         endif;
 
       elsif request[r].op = OP_GET & FullView(s.view) then
-        rowsFree := rowsFree + 1;
+        FreeRow(r);
         CompleteAtStageSix(b, GetResult(r, s.view.slot));
 
       else
         if !isundefined(entry[e].owner) then
           error "allocated entry was taken in the same cycle";
         endif;
-        rowsFree := rowsFree + 1;
+        if KeyInRow(r) then WriteRow(r); else FreeRow(r); endif;
         Own(e, r);
         EntryResult(e, s.view);
       endif;
@@ -1002,11 +1135,23 @@ begin
   stage5 := stage4;
   stage4 := read;
 
+  -- key reads of the row, KEY_DELAY cycles after the beat
+  for i: EntryId do
+    if Wants(i, KEY_WAIT) then
+      if entry[i].keyDelay = 0 then
+        ReadKey(i);
+      else
+        entry[i].keyDelay := entry[i].keyDelay - 1;
+      endif;
+    endif;
+  endfor;
+
   -- a waiter for an entry takes one that is free
-  if SERVE_ENTRY_WAIT & entryWait.count > 0 & FreeEntry() != ENTRY_COUNT then
+  if SERVE_ENTRY_WAIT & entryWait.count > 0 & FreeEntry() != ENTRY_COUNT & !beat then
     ServeEntryWait(FreeEntry());
   endif;
 
+  rowWritten := false;
   Drain();
 endrule;
 
@@ -1075,3 +1220,64 @@ invariant "a present entry names its own way"
 
 invariant "memory holds the reference table when idle"
   Quiet() -> forall b: Bucket do memory[b] = reference[b] endforall;
+
+-- retry rows
+
+function WaitingRows(): RequestCount;
+var n: RequestCount;
+begin
+  n := entryWait.count;
+  for e: EntryId do
+    n := n + entry[e].waiters.count;
+    if !isundefined(entry[e].owner) then
+      if KeyInRow(entry[e].owner) then n := n + 1; endif;
+    endif;
+  endfor;
+  if !isundefined(stage4.request) then
+    if !stage4.owned then n := n + 1; endif;
+  endif;
+  if !isundefined(stage5.request) then
+    if !stage5.owned then n := n + 1; endif;
+  endif;
+  return n;
+end;
+
+invariant "rows free are those not held by waiters, key owners or stages 3 to 5"
+  rowsFree = ROW_COUNT - WaitingRows();
+
+function RowsHeld(): RowCount;
+var n: RowCount;
+begin
+  n := 0;
+  for i: RowId do
+    if !isundefined(row[i].holder) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- request r holds a row with its own key
+function RowHolds(r: RequestId): boolean;
+var i: RowId;
+begin
+  if !HasRow(r) then return false; endif;
+  i := RowOf(r);
+  if isundefined(row[i].key) then return false; endif;
+  return row[i].key = request[r].key;
+end;
+
+invariant "the row count matches the rows"
+  KEY_IN_ROW -> rowsFree = ROW_COUNT - RowsHeld();
+
+invariant "a key owner holds the row it recorded, with its key"
+  forall e: EntryId do
+    (KEY_IN_ROW & !isundefined(entry[e].owner))
+    -> (KeyInRow(entry[e].owner)
+        -> (RowHolds(entry[e].owner) & entry[e].row = RowOf(entry[e].owner)))
+  endforall;
+
+invariant "a waiting request holds its row, with its key"
+  KEY_IN_ROW ->
+    ((forall i: RequestId do i < entryWait.count -> RowHolds(entryWait.item[i]) endforall)
+     & forall e: EntryId do forall i: RequestId do
+         i < entry[e].waiters.count -> RowHolds(entry[e].waiters.item[i])
+       endforall endforall);
