@@ -8,6 +8,7 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/kit.mk
 include eco/eco.mk
+include compact/compact.mk
 include tools/area.mk
 include scripts/hazard.mk
 -include model/murphi/model.mk

@@ -1,0 +1,144 @@
+# Compact engine of release 1.1: its RTL, synthesis and layout stages under build/compact
+#
+# The compact RTL is the release RTL with the units of compact/rtl in place of their release
+# versions (compact/files.f, compact/design.json). Release 1.0's sources, scripts and build
+# folders are not touched.
+
+COMPACT_BUILD = build/compact
+COMPACT_FILES := $(shell cat compact/files.f)
+
+# Testbench of the release on the compact RTL
+COMPACT_BENCH = $(COMPACT_BUILD)/bench
+
+$(COMPACT_BENCH)/Vkvu_tb: $(COMPACT_FILES) $(wildcard tb/*.sv) tb/bench.f compact/files.f
+	@mkdir -p $(COMPACT_BENCH)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module kvu_tb --Mdir $(COMPACT_BENCH) -o Vkvu_tb \
+	    -f compact/files.f sim/cells/ICGx1_ASAP7_75t_R.sv sim/macros/*.sv -f tb/bench.f > $(COMPACT_BENCH)/build.log 2>&1 \
+	    || (tail -30 $(COMPACT_BENCH)/build.log; exit 1)
+
+.PHONY: bench-compact
+bench-compact: $(COMPACT_BENCH)/Vkvu_tb
+	@pass=0; fail=0; \
+	for run in $(RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(COMPACT_BENCH)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
+	    timeout 120 $(COMPACT_BENCH)/Vkvu_tb $$args +period_ns=1.25 > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then pass=$$((pass+1)); echo "PASS $$run"; \
+	    else fail=$$((fail+1)); echo "FAIL $$run (see $$log)"; fi; \
+	    grep -h "^FIGURE" $$log || true; \
+	done; \
+	echo "bench-compact: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Synthesis on the updated kit
+COMPACT_SYNTH = $(COMPACT_BUILD)/synth
+COMPACT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("compact/design.json"))["files"]))' 2>/dev/null)
+COMPACT_SYNTH_INPUTS = $(COMPACT_RTL) tools/synth_compact.tcl tools/tools.mk flow/settings.tcl compact/flow/settings.tcl \
+    constraints/kvu_engine_func.sdc $(KIT_FILES)
+
+$(COMPACT_SYNTH)/synth.md5: $(KIT_FILES) kvu_always
+	$(call content_stamp,$@,$(COMPACT_SYNTH_INPUTS),INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES))
+
+$(COMPACT_SYNTH)/kvu_engine.v: $(COMPACT_SYNTH)/synth.md5
+	@mkdir -p $(@D)
+	$(SYNTH_COMPACT_RUN) $(COMPACT_SYNTH) $(COMPACT_RTL) > $(COMPACT_SYNTH)/synth.log 2>&1 || (tail -20 $(COMPACT_SYNTH)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(COMPACT_SYNTH)/synth.log
+	@cat $(COMPACT_SYNTH)/vt.txt
+
+.PHONY: synth-compact
+synth-compact: $(COMPACT_SYNTH)/kvu_engine.v
+
+# Layout stages, as the release's, from the scripts of compact/flow
+COMPACT_FLOW = $(COMPACT_BUILD)/flow
+COMPACT_SETTINGS = flow/settings.tcl compact/flow/settings.tcl
+
+define compact_stage
+$(COMPACT_FLOW)/$1.md5: $3 kvu_always
+	$$(call content_stamp,$$@,$2 $(COMPACT_SETTINGS) $3)
+
+$(COMPACT_FLOW)/$1.odb: $(COMPACT_FLOW)/$1.md5
+	@mkdir -p $(COMPACT_FLOW)
+	$$(PNR_RUN) $2 > $(COMPACT_FLOW)/$1.log 2>&1 || (tail -20 $(COMPACT_FLOW)/$1.log; exit 1)
+
+.PHONY: compact-$1
+compact-$1: $(COMPACT_FLOW)/$1.odb
+endef
+
+$(eval $(call compact_stage,floorplan,compact/flow/floorplan.tcl,$(COMPACT_SYNTH)/kvu_engine.v constraints/kvu_engine_func.sdc compact/flow/pin_order.txt))
+$(eval $(call compact_stage,pdn,compact/flow/pdn.tcl,$(COMPACT_FLOW)/floorplan.odb))
+$(eval $(call compact_stage,scan,compact/flow/scan.tcl,$(COMPACT_FLOW)/pdn.odb))
+$(eval $(call compact_stage,stitch,compact/flow/stitch.tcl,$(COMPACT_FLOW)/scan.odb))
+$(eval $(call compact_stage,place,compact/flow/place.tcl,$(COMPACT_FLOW)/stitch.odb constraints/kvu_engine_func.sdc))
+$(eval $(call compact_stage,cts,compact/flow/cts.tcl,$(COMPACT_FLOW)/place.odb flow/scenes.tcl flow/restitch.tcl $(CONSTRAINTS)))
+$(eval $(call compact_stage,route,compact/flow/route.tcl,$(COMPACT_FLOW)/cts.odb flow/scenes.tcl $(CONSTRAINTS)))
+$(eval $(call compact_stage,final,compact/flow/finish.tcl,$(COMPACT_FLOW)/route.odb flow/scenes.tcl $(CONSTRAINTS)))
+
+$(COMPACT_FLOW)/route.odb: THREADS = 8
+
+$(COMPACT_FLOW)/floorplan.def: $(COMPACT_FLOW)/floorplan.odb ;
+$(COMPACT_FLOW)/power_sources.toml: $(COMPACT_FLOW)/pdn.odb ;
+$(COMPACT_FLOW)/place.def: $(COMPACT_FLOW)/place.odb ;
+$(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/kvu_engine.v: $(COMPACT_FLOW)/final.odb ;
+
+$(COMPACT_FLOW)/gds.md5: $(COMPACT_FLOW)/final.def kvu_always
+	$(call content_stamp,$@,flow/merge_gds.py $(COMPACT_FLOW)/final.def)
+
+$(COMPACT_FLOW)/final.gds: $(COMPACT_FLOW)/gds.md5
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(COMPACT_FLOW)/final.def -rd gds_file=$@ > $(COMPACT_FLOW)/gds.log 2>&1 || (tail -20 $(COMPACT_FLOW)/gds.log; exit 1)
+
+.PHONY: compact
+compact: $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.gds
+
+# Own checks of the compact database
+COMPACT_CHECKS_BUILD = $(COMPACT_BUILD)/checks
+
+.PHONY: compact-check-floorplan compact-check-banned compact-xcheck compact-scan-shift compact-check-targets compact-checks
+compact-check-floorplan: $(COMPACT_FLOW)/floorplan.def $(COMPACT_FLOW)/place.def
+	CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_FLOW)/floorplan.def $(PNR_RUN) scripts/check_floorplan.tcl > $(COMPACT_FLOW)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(COMPACT_FLOW)/check_floorplan.log; test $$status -eq 0
+	CHECK_STAGE=placed CHECK_DEF=$(COMPACT_FLOW)/place.def $(PNR_RUN) scripts/check_floorplan.tcl > $(COMPACT_FLOW)/check_placed.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(COMPACT_FLOW)/check_placed.log; test $$status -eq 0
+
+# Banned cells in every netlist of the flow: synthesized (as floorplanned), placed and final
+COMPACT_BANNED_DEFS = $(addprefix $(COMPACT_FLOW)/,floorplan.def place.def final.def)
+
+compact-check-banned: $(KIT_BUILD)/banned_cells.txt
+	@set -o pipefail; for def in $(COMPACT_BANNED_DEFS); do \
+	    python3 scripts/check_banned.py $$def --banned $(KIT_BUILD)/banned_cells.txt | tail -1 | sed "s|^|$$def: |" || exit 1; \
+	done
+
+compact-xcheck:
+	$(MAKE) --no-print-directory xcheck CHECKS_BUILD=$(COMPACT_CHECKS_BUILD) \
+	    XCHECK_FILES="$(COMPACT_RTL) sim/cells/ICGx1_ASAP7_75t_R.sv $(wildcard sim/macros/*.sv) tb/kvu_xcheck_tb.sv"
+
+compact-scan-shift: $(COMPACT_FLOW)/final.odb
+	$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(COMPACT_CHECKS_BUILD) SCAN_DB=$(COMPACT_FLOW)/final.odb
+
+compact-check-targets: $(COMPACT_FLOW)/final.odb
+	$(MAKE) --no-print-directory check-targets CHECKS_BUILD=$(COMPACT_CHECKS_BUILD) TARGETS_DB=$(COMPACT_FLOW)/final.odb
+
+COMPACT_CHECK_LIST = compact-xcheck compact-scan-shift compact-check-floorplan compact-check-targets compact-check-banned
+
+compact-checks:
+	@mkdir -p $(COMPACT_CHECKS_BUILD)
+	@pass=0; fail=0; \
+	for check in $(COMPACT_CHECK_LIST); do \
+	    if $(MAKE) --no-print-directory $$check > $(COMPACT_CHECKS_BUILD)/$$check.out 2>&1; then pass=$$((pass+1)); echo "PASS $$check"; \
+	    else fail=$$((fail+1)); echo "FAIL $$check (see $(COMPACT_CHECKS_BUILD)/$$check.out)"; fi; \
+	done; \
+	echo "compact-checks: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Sign-off of the compact database. The release's frozen database is built too, since the compact
+# configuration holds its ports and pin order to it.
+.PHONY: compact-sources-check signoff-compact
+compact-sources-check: $(COMPACT_FLOW)/power_sources.toml
+	@tail -n +2 signoff/kvu_engine_compact.sources.toml | cmp -s - $(COMPACT_FLOW)/power_sources.toml \
+	    && echo "PASS feed points of signoff/kvu_engine_compact.sources.toml equal the grid's" \
+	    || { echo "FAIL signoff/kvu_engine_compact.sources.toml differs from $(COMPACT_FLOW)/power_sources.toml"; exit 1; }
+
+signoff-compact: compact $(FLOW_BUILD)/final.def
+	@status=0; \
+	$(MAKE) --no-print-directory compact-sources-check || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(SIGNOFF) run signoff/kvu_engine_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

@@ -1,0 +1,111 @@
+# Sign-off configuration of the compact kvu_engine of release 1.1, built from its own RTL on the
+# updated kit; the limits are the same as release 1.0's
+include = ["signoff/kvu_engine.limits.toml", "signoff/kvu_engine_compact.sources.toml"]
+name = "kvu_engine-compact"
+design = "compact/design.json"
+patience = 3
+
+[files]
+synth = "build/compact/synth/kvu_engine.v"
+def = "build/compact/flow/final.def"
+gds = "build/compact/flow/final.gds"
+
+# The die of the compact engine, at the same 3:2 outline, keep-out and 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 49000
+
+# Every corner extracts with the updated rules (M2 to M4 capacitance times 1.12).
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/kit/rcx_patterns.rules"
+
+# The ports and the order of the pins along each edge are release 1.0's; the outline is smaller.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pin_order"]
+reason = "the compact engine keeps release 1.0's ports, pin edges and pin order on a smaller die"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvu_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvu_engine_shift.sdc"]
+
+# macros: the kit's views, with our own behavioural models
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+# scan is stitched in the layout
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# outputs fixed by the interface
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_tlast", "m_axi_awburst", "m_axi_arburst", "m_axi_arsize"]
+reason = "the interface fixes them: every completion is one beat, every burst is INCR and every read beat is 32 bytes wide"
+
+# crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_config.refresh_want", "u_front.u_config.sticky_error", "u_front.u_config.xfer_ack", "u_ring.xfer_req"]
+reason = "the configuration handshake: request, acknowledge, refresh request and error flag each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.xfer_new", "u_ring.xfer_data"]
+to = ["u_front.u_config.shadow_new", "u_front.u_config.shadow"]
+reason = "the ring holds the transfer still from before its request until the acknowledge returns, and the shadow takes it only when the synchronized request is seen"
+
+# Scan ports in functional mode: the chains run through functional flops, so the
+# ports keep half a core period on each side to leave no endpoint untimed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# coverage
+
+[[coverage.exclude]]
+module = "kvu_inflight_table"
+text = ["end else if (d_to_finish) begin"]
+reason = "slot select sets exactly one of the five stage-6 destinations with every result, so an update of an entry always takes one of the arms before this last else"
