@@ -393,3 +393,106 @@ value. None of this is a formal proof. The bench never reaches the cases of muta
 marker push in the cycle of a failed write-through, and a failed key read on a key
 mismatch). Their outcomes are stated, so directed tests for them would be worth adding, though
 they would not catch either mutant.
+
+Review of the compact engine
+----------------------------
+
+Release 1.1's change of the plan (kvu_engine plan, section Compact engine) was reviewed as the
+first plan was, by a reader who had only the interface specification and the plan. The review
+worked through the key read against the retry SRAM's writes and reads at one lookup per cycle and
+under one-beat DELETEs at one per cycle, rows freed or reused while a key is needed, the
+nine-cycle header read, the update rate, the row count, each reset alone, and the area and pins of
+the new outline. It found the SRAM port schedule sound, no deadlock, and the header read, GET hit
+and update rate unchanged. The faults follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - A DELETE's header beat sits in the key delay line when a failed write-through of its bucket
+       restarts the lock holder from slot 0. The delayed compare then reports the old candidate
+       as found, and the DELETE commits a slot that memory may not hold.
+     - serious
+     - None needed beyond the plan's statement: the entry stays in header wait until the key
+       check answers, so a restart in that window marks the result void, as in release 1.0.
+       The plan now says so.
+     - ``errors``, hazard run ``marker``, ``kvu_pipeline_compact`` (key read invariants)
+     - Built, passes
+   * - C2
+     - A GET that takes an entry frees its own row, but the entry's row field still names the
+       previous owner's row. The GET's release frees that row again while a waiting PUT holds it.
+     - serious
+     - A row is freed at release only when the entry's opcode is PUT or DELETE. The retry queue
+       asserts that a released row is not already free.
+     - ``deadlock``, ``race``, ``kvu_messages_compact`` (free-row count invariant)
+     - Built, passes
+   * - C3
+     - The reductions listed in the plan reach about 1,500 to 1,900 um2, short of the 2,736 um2
+       that the die needs on the updated kit.
+     - serious
+     - The unit account (runs/area.rst) showed 938 um2 of multiplexers in the retry queue, built
+       once per entry for the next link of each wait list. It is now built once, which saves
+       1,085 um2. The first synthesis gives 14,020 um2.
+     - ``make synth-compact``, floorplan check (52.1%)
+     - Built, met
+   * - C4
+     - One write-data register for each slot row cannot carry a fill beat, which writes four
+       different words into a row in one cycle.
+     - serious as written
+     - Write data stays one register for each position. Only the set index is shared by row.
+     - ``collide``, ``race`` (fills)
+     - Built, passes
+   * - C5
+     - The delay line of the beat needs more registers than the plan counted.
+     - minor
+     - Counted from the synthesis: the key check has 819 registers instead of 407.
+     - ``make unit-area``
+     - Built
+   * - C6
+     - The cell-area bound has no margin: at 14,297 um2 the height jumps to 181.44 um and the die
+       to 49,381 um2.
+     - minor
+     - The built netlist has 14,020 um2, 276 um2 inside the bound.
+     - floorplan check
+     - Met
+   * - C7
+     - At 48 in-flight entries the entries can hold 48 rows, which leaves 16 for waiting requests.
+     - minor
+     - Nothing deadlocks, since an entry never needs a free row. The bench runs at 32 entries
+       only, so the figures at 48 are not measured.
+     - ``kvu_messages_compact`` (rows = entries + 1)
+     - Not run at 48
+   * - C8
+     - Blocking the stage-3 slot from the R port's register in the same cycle would be a long
+       path from the east edge to the west band.
+     - minor
+     - The block comes from the registered beat (stage 0 of the delay line), and the row is read
+       four cycles after it.
+     - placed and routed timing of the compact database
+     - Built
+   * - C9
+     - Back-to-back header beats hold new requests and entry wait list heads for as many cycles.
+     - minor
+     - Accepted. The mixed phase of the workload run was measured again: 534.1 lookups and 61.2
+       updates per 1,000 cycles, against 551.6 and 62.4 in release 1.0. The specification states
+       no figure for the mixed phase.
+     - ``workload``
+     - Measured
+   * - C10
+     - A handover to a GET after a PUT frees two rows in one cycle, the owner's at release and the
+       GET's at its stage 5.
+     - minor
+     - The retry queue takes both frees in one cycle.
+     - ``deadlock``, ``kvu_pipeline_compact``
+     - Built, passes
+
+The protocol models check the compact row rules in runs of their own (model/murphi/README.rst). A
+key read of a failed header beat, which they do not model, keeps its row because the error goes
+down the same delay line.

@@ -850,3 +850,267 @@ The testbench does not exercise read data interleaved between IDs, the EXOKAY
 and DECERR responses, scan shift, or any ``INFLIGHT_ENTRIES`` other than 32.
 These parts of the design are checked only by review and, for scan, by the
 floorplan check of the chains.
+
+
+Compact engine
+--------------
+
+Release 1.1 builds a second database of the same engine, ``kvu_engine-compact``, on the updated
+kit from the start. Its function, ports, pin edges and pin order, scan chains, SRAMs and limits
+are release 1.0's. Only the die must shrink, to at most 49,000 um2, and it shrinks because the
+cells do.
+
+Cell area for the die
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived exactly as under Outline above: the same 3:2 rectangle, 1.08 um core
+margin, a keep-out of a fifth of the height, the SRAMs with their 1 um halos (19,301 um2, of
+which 335 um2 lie outside the core) and 52% utilization of the free area. The height is found by
+bisection, rounded up to rows, and raised until the north slot row meets the SRAM grid within a
+halo of the core top. Running that derivation over the cell area gives the steps below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Standard-cell area at synthesis (um2)
+     - Die (um)
+     - Die area (um2)
+     - Against 49,000
+   * - 17,017 (release 1.0)
+     - 285.120 x 190.080
+     - 54,196
+     - over
+   * - 14,500
+     - 272.160 x 181.440
+     - 49,381
+     - over
+   * - 14,296
+     - 270.162 x 180.090
+     - 48,653
+     - met
+   * - 14,000
+     - 268.920 x 179.280
+     - 48,212
+     - met
+
+The die goal therefore needs at most 14,296 um2 of standard cells at synthesis, 2,721 um2 or
+16.0% less than release 1.0. Synthesis of release 1.0's RTL on the updated kit gives 17,032 um2,
+so the banned cells cost 15 um2 and change nothing here.
+
+Where the saving comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops are 9,167 um2 of the 17,017 (54%), and the in-flight table alone holds 10,618 of the
+31,436 registers. The biggest single item is the request key, which every in-flight entry keeps
+in flops (32 x 128 = 4,096 registers) and which reaches the key check through a 32-to-1
+multiplexer of 128 bits. It is needed there only for the key check of a PUT or DELETE. A GET
+never reads a record header, since its completion returns the candidate slot itself.
+
+The key of a PUT or DELETE is therefore kept in its retry row. Every admitted request already
+holds a row from stage 3, and the row is 256 bits wide, enough for the whole 251-bit context.
+
+* A new PUT or DELETE that takes an entry at stage 5 keeps its row and writes its context there
+  at stage 6, as a joiner of a wait list does. A GET frees its row as before.
+* A PUT or DELETE that gets an entry by handover, or from the entry wait list, already has its
+  context in its row, which it keeps. The entry records the row (6 bits).
+* The row is freed when the commit releases the entry, whether the entry then passes to a waiter
+  or becomes free. The retry queue can then free two rows in one cycle.
+* A header-read beat of entry e reads row(e) for the key. The beat is registered as before, and
+  the row is read four cycles later, so that the stage-3 slot four cycles before the read can be
+  kept free of any request that might write at stage 6 (new requests and entry wait list heads).
+  Handover and entry wait list reads yield to the key read. The beat's key waits in a delay line
+  and is compared with the row's key when the SRAM answers, so the key check answers four cycles
+  later than in release 1.0.
+* The entry stays in header wait until the key check answers. A restart after a failed
+  write-through in that window marks the result void, as in release 1.0, and a beat with an error
+  response goes down the delay line like any other, so the entry keeps its row until its result.
+
+The port of the retry SRAM then carries, per PUT or DELETE, one write and at least one read
+(one per candidate tried), and the writes and reads of waiting requests as before. At the
+specification's 125 updates per 1,000 cycles that is well under one access a cycle. The
+lookup-rate workload (one-beat GET hits) writes and reads no rows at all. The stage-3 slot given
+up for each header beat costs new requests one slot per candidate, which the request stream of
+a PUT (five beats) leaves idle anyway.
+
+Rows now also hold the keys of up to 32 entries, so at least 32 of the 64 rows remain for
+requests that wait and for the four between admission and stage 5. With every entry taken by a
+PUT or DELETE and 28 requests waiting, new requests are held in the front until a release frees
+a row. This changes no order, since the front admits in arrival order.
+
+The other reductions keep the structure and remove logic that holds a constant, repeats other
+registers or is built once per entry where once would do, each at its cause. The figures are from
+each unit synthesized alone (``make unit-area``, the same settings for both RTLs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Unit
+     - Change
+     - Registers
+     - Cells um2
+   * - in-flight table
+     - keys in retry rows, a 6-bit row per entry, status in 3 bits
+     - 10,618 to 6,682
+     - 4,961 to 3,552
+   * - retry queue
+     - the picked entry's head row and its link are read once, where release 1.0 built a 64-to-1
+       link multiplexer for each of the 32 entries; key reads and a second row release
+     - 1,477 to 1,484
+     - 1,970 to 885
+   * - key check
+     - six-stage delay line of the beat, compare against the row
+     - 407 to 819
+     - 203 to 395
+   * - persist queue
+     - completion words without their 17 constant bits, status in 3 bits, the response's entry
+       found from the entry flags instead of a 40-deep index queue
+     - 6,950 to 6,516
+     - 3,619 to 3,398
+   * - slot select
+     - stage 5 picks each way's first candidate and empty slot, stage 6 keeps only those
+     - 982 to 620
+     - 632 to 549
+   * - bucket cache
+     - one set-index register for each SRAM row instead of one for each position
+     - 2,562 to 2,506
+     - 1,283 to 1,259
+   * - AXI master
+     - read channel without a skid register (``m_axi_rready`` needs none), constant AR and AW
+       fields not registered
+     - 1,984 to 1,578
+     - 1,057 to 802
+   * - log writer
+     - status tables of 128 sequence numbers instead of 256
+     - 2,683 to 2,427
+     - 1,260 to 1,084
+   * - hash and ingress
+     - constant context fields not registered, the spare place of the second hash stage moved
+       ahead of stage 1, where fewer fields pass
+     - 2,097 to 1,958
+     - 1,235 to 1,169
+
+The write data of the slot SRAMs stays one register for each position. A fill beat writes four
+different words into the four positions of a row in one cycle, so a register for each row would
+have to be 256 bits wide and saves nothing.
+
+The log status tables are indexed by the low seven bits of the sequence number. A PUT reads its
+status at its commit. At that time every PUT inside the lookup is within 95 numbers of the newest
+one admitted (Log status above), and at most four more wait between ingress and stage 3, so the
+newest number is at most 100 ahead and no later number that shares the index has been written.
+The open records span at most 127 numbers, which also keeps their indices apart.
+
+The log writer's descriptor keys (8 x 128) stay. Its header beat could read the key from the PUT's
+row once the PUT has passed stage 6, but that puts the log write behind the lookup, adds a third
+reader of the retry SRAM and would have to be shown free of deadlock with the entry wait list.
+
+Hold buffers of the layout are not in the synthesized area, but they take room in the smaller
+core. About 2,500 of release 1.0's hold buffers sit on scan hops between flops of different
+clock leaves. The scan chains are reordered along the leaves after the clock tree as before.
+
+Sources of the two releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's RTL in ``rtl/``, its constraints and its layout scripts in ``flow/`` are unchanged,
+and ``make frozen`` and ``make eco`` still build its two databases. The compact engine keeps the
+same module names, so its RTL is the file list ``compact/files.f``: release 1.0's files, with the
+twelve changed units taken from ``compact/rtl/`` instead. Its layout scripts in ``compact/flow/``
+began as copies of release 1.0's and differ in the settings (``compact/flow/settings.tcl`` reads
+release 1.0's and then sets the build folders, the banned cells and the raised wire RC), in the pin
+placement of the floorplan and in the order of the steps after the clock tree. Both releases share
+the constraints, the scan stitching after the clock tree, the GDS merge and the testbench.
+Everything of the compact engine is built under ``build/compact``.
+
+Pins keep release 1.0's edge and order. ``scripts/pin_order.py`` wrote ``compact/flow/pin_order.txt``
+from release 1.0's routed DEF, and the floorplan places each pin at the same relative place along
+its span, on the nearest free track at least two tracks (0.096 um) past the one before. The east
+edge keeps its 706 AXI pins below the keep-out, on 7.404 to 142.140 um instead of 7.788 to 150.924 um, at
+a mean pitch of 0.191 um instead of 0.203 um.
+
+Compact synthesis
+~~~~~~~~~~~~~~~~~
+
+The first synthesis of the compact RTL on the updated kit (``make synth-compact``) gives
+89,379 cells, 26,313 registers and 14,020.0 um2 of standard cells, 17.6% less than release 1.0's
+17,017.4 um2 and 276 um2 inside the bound of 14,296 um2. The floorplan then derives a die of
+268.920 x 179.280 um (48,212 um2) at 52.1% utilization. The table compares each unit synthesized
+alone, with the same settings for both RTLs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells 1.0
+     - Cells 1.1
+     - um2 1.0
+     - um2 1.1
+   * - in-flight table
+     - 26,920
+     - 21,115
+     - 4,961
+     - 3,552
+   * - persist queue
+     - 21,414
+     - 19,930
+     - 3,619
+     - 3,398
+   * - retry queue
+     - 15,010
+     - 6,011
+     - 1,970
+     - 885
+   * - bucket cache
+     - 8,968
+     - 8,680
+     - 1,283
+     - 1,259
+   * - log writer
+     - 7,510
+     - 5,995
+     - 1,260
+     - 1,084
+   * - AXI master
+     - 7,430
+     - 5,606
+     - 1,057
+     - 802
+   * - ingress
+     - 5,116
+     - 5,015
+     - 711
+     - 688
+   * - slot select
+     - 4,313
+     - 4,298
+     - 632
+     - 549
+   * - hash
+     - 3,665
+     - 3,362
+     - 523
+     - 481
+   * - key check
+     - 1,378
+     - 2,630
+     - 203
+     - 395
+   * - other units
+     - 5,426
+     - 5,427
+     - 814
+     - 814
+   * - sum of units
+     - 107,150
+     - 88,069
+     - 17,033
+     - 13,908
+   * - whole engine, flat
+     - 106,548
+     - 89,379
+     - 17,017
+     - 14,020
+
+The compact RTL was frozen at this synthesis. Its closure runs change only the layout scripts.
+
