@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/kit.mk
 include eco/eco.mk
 include compact/compact.mk
+include tools/equiv_compact.mk
 include tools/area.mk
 include scripts/hazard.mk
 -include model/murphi/model.mk
@@ -29,7 +30,11 @@ help:
 	@echo "make frozen         the frozen database: layout to GDS"
 	@echo "make eco            the kit update by ECO on the frozen database"
 	@echo "make views          hand-off views of the ECO database (VIEW_DB for another)"
-	@echo "make signoff        both databases to GDS, own checks and both whole sign-off runs"
+	@echo "make bench-compact  every testbench run on the compact RTL"
+	@echo "make synth-compact compact compact-checks   the compact engine: synthesis, layout to GDS, own checks"
+	@echo "make hazard         directed hazard runs (HAZARD_FILES=\"-f compact/files.f\" for the compact RTL)"
+	@echo "make signoff        the compact engine to GDS, its own checks and its whole sign-off run"
+	@echo "make signoff-release-1.0   release 1.0's two databases and both whole sign-off runs"
 	@echo "make ci             what continuous integration runs"
 
 # Testbench
@@ -67,17 +72,18 @@ ci:
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
 
+# From release 1.1 on, CI builds and checks the compact engine.
 ci-signoff:
 	@mkdir -p build
-	$(SIGNOFF) run signoff/kvu_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(SIGNOFF) run signoff/kvu_engine_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-ci-place: place
+ci-place: compact-place
 
-ci-floorplan: check-floorplan
+ci-floorplan: compact-check-floorplan
 
-ci-equiv: equiv
+ci-equiv: equiv-compact
 
-ci-early: early
+ci-early: compact-early
 
 # Sign-off: the layout rebuilt to GDS, the own checks, then the whole sign-off run
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
@@ -105,9 +111,13 @@ sources-check: $(FLOW_BUILD)/power_sources.toml
 	    && echo "PASS feed points of signoff/kvu_engine.sources.toml equal the grid's" \
 	    || { echo "FAIL signoff/kvu_engine.sources.toml differs from $(FLOW_BUILD)/power_sources.toml"; exit 1; }
 
-# The frozen database, then the kit update on it; each sign-off runs alone, since one run of this
-# block takes most of the machine's memory.
-signoff: signoff-frozen signoff-eco
+# Release 1.1 signs off the compact engine. Release 1.0's frozen database, then the kit update on
+# it, are signed off by signoff-release-1.0; each sign-off runs alone, since one run of this block
+# takes most of the machine's memory.
+signoff: signoff-compact
+
+.PHONY: signoff-release-1.0
+signoff-release-1.0: signoff-frozen signoff-eco
 
 signoff-frozen: gds finish
 	@status=0; \

@@ -142,3 +142,18 @@ signoff-compact: compact $(FLOW_BUILD)/final.def
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	$(SIGNOFF) run signoff/kvu_engine_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# Early sign-off on the placed compact design
+.PHONY: compact-early
+compact-early: $(COMPACT_FLOW)/place.def
+	$(SIGNOFF) run signoff/kvu_engine_compact.toml --early $(COMPACT_FLOW)/place.def --out $(COMPACT_BUILD)/signoff_early
+
+# Pictures of the compact database (the placement by unit needs matplotlib)
+doc/images/kvu_engine_compact_placed.png: $(COMPACT_FLOW)/final.def scripts/placement_picture.py flow/settings.tcl
+	python3 scripts/placement_picture.py $(COMPACT_FLOW)/final.def $@ > $(COMPACT_FLOW)/placement_picture.log 2>&1 || (tail -20 $(COMPACT_FLOW)/placement_picture.log; exit 1)
+
+doc/images/kvu_engine_compact_routed.png: $(COMPACT_FLOW)/final.def compact/flow/image.tcl
+	IMAGE_DEF=$(COMPACT_FLOW)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit compact/flow/image.tcl > $(COMPACT_FLOW)/image_routed.log 2>&1 || (tail -20 $(COMPACT_FLOW)/image_routed.log; exit 1)
+
+.PHONY: compact-pictures
+compact-pictures: doc/images/kvu_engine_compact_placed.png doc/images/kvu_engine_compact_routed.png

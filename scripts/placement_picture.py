@@ -158,6 +158,9 @@ def read_pin(words, pins):
 
 
 def read_blockage(words, blockages):
+    # Soft placement blockages only steer the global placement and are not drawn
+    if "SOFT" in words:
+        return
     kind = words[2] if words[1] == "LAYER" else words[1]
     at = words.index("RECT")
     box = [float(words[at + index]) for index in (2, 3, 6, 7)]

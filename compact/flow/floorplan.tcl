@@ -207,6 +207,21 @@ set tag_x [expr {($row_left + $row_right) / 2 - $tag_width - $tag_channel / 2}]
 set tag_y [expr {($band_bottom + $band_top - $tag_height) / 2}]
 put_macro [lindex $tags 0] $tag_x $tag_y MY
 put_macro [lindex $tags 1] [expr {$tag_x + $tag_width + $tag_channel}] $tag_y R0
+
+# The slot buses of the middle band turn round the corners of the tag pair. On the compact die the
+# band is 11 um lower than release 1.0's, and the global route after repair kept gcells by the
+# south-east corner of the east tag SRAM a track over, so the global placement keeps strips above
+# and below the pair free. The blockages are soft, since the taps stand in them.
+set west_box [[lindex $tags 0] getBBox]
+set east_box [[lindex $tags 1] getBBox]
+set tag_left [expr {[$west_box xMin] / double($dbu) - $macro_halo - 3.0}]
+set tag_right [expr {[$east_box xMax] / double($dbu) + $macro_halo + 3.0}]
+set tag_bottom [expr {[$west_box yMin] / double($dbu) - $macro_halo}]
+set tag_top [expr {[$west_box yMax] / double($dbu) + $macro_halo}]
+foreach {low high} [list [expr {$tag_bottom - 4.0}] $tag_bottom $tag_top [expr {$tag_top + 4.0}]] {
+    set strip [odb::dbBlockage_create $block {*}[lmap value [list $tag_left $low $tag_right $high] { expr {round($value * $dbu)} }]]
+    $strip setSoft
+}
 put_macro $retry_inst [expr {$core_left + $west_logic}] [expr {($band_bottom + $band_top - $wide_height) / 2}] MY
 
 # Rows and taps

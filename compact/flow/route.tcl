@@ -56,6 +56,43 @@ repair_timing -hold -hold_margin 5
 # Timing repair adds rebuffer cells after the slew repair, so the slew repair runs again on the
 # final buffers.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# Scan hops keep their polarity
+# Both modes of the repair see the scan inputs through case analysis on scan_en, so a rebuffer can
+# put a lone inverter on a hop. The shift test then reads a chain inverted (one hop from scan_in[2]
+# on the compact die). An inverter that drives a hop alone, where the hop holds an odd number of
+# inverters, becomes the buffer of the same drive.
+proc hop_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    set inverters {}
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [hop_driver $net]
+        if {$driver eq ""} break
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} break
+        if {[string match INV* $master]} { lappend inverters $source }
+        set net [[$source findITerm A] getNet]
+    }
+    if {[llength $inverters] % 2 == 0} continue
+    set inverter [lindex $inverters 0]
+    if {[llength [[[$inverter findITerm Y] getNet] getITerms]] != 2} {
+        error "scan hop into [$inst getName] inverts through [$inverter getName], which has other loads"
+    }
+    set buffer [[ord::get_db] findMaster [regsub {^INV} [[$inverter getMaster] getName] BUF]]
+    if {$buffer eq "NULL"} { set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] }
+    $inverter swapMaster $buffer
+    incr swapped
+}
+puts "route: $swapped lone inverters on scan hops made buffers"
 detailed_placement
 
 # The incremental route leaves the first route's congestion markers in place and writes them into
@@ -66,9 +103,21 @@ file delete $report_dir/route_congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 puts "route: [expr {[llength [$block getInsts]] - $before_repair}] cells added on global routes"
 
-# No overflow goes on to detailed routing. ROUTE_ALLOW_OVERFLOW=1 lets a diagnostic run go on.
+# The incremental route reroutes only the nets that the repair touched. On the compact die it left
+# a gcell or three a vertical track over, by the east tag SRAM with M3 and M5 at 15% and in the gap
+# between the staging SRAMs at 20%, where every net around could still move. A whole global route
+# of the repaired netlist is then run once more.
 set markers [$block findMarkerCategory "Global route"]
 set overflow [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+if {$overflow} {
+    puts "route: $overflow congested gcells after the incremental route, routing every net again"
+    odb::dbMarkerCategory_destroy $markers
+    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report_dir/route_congestion_again.rpt -verbose
+    set markers [$block findMarkerCategory "Global route"]
+    set overflow [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+}
+
+# No overflow goes on to detailed routing. ROUTE_ALLOW_OVERFLOW=1 lets a diagnostic run go on.
 if {$overflow} {
     set message "global route left $overflow congested gcells (route_congestion_repair.rpt)"
     if {![info exists ::env(ROUTE_ALLOW_OVERFLOW)] || !$::env(ROUTE_ALLOW_OVERFLOW)} { error $message }
