@@ -73,7 +73,7 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 # From release 1.1 on, CI builds and checks the compact engine.
-ci-signoff:
+ci-signoff: $(KIT_FILES)
 	@mkdir -p build
 	$(SIGNOFF) run signoff/kvu_engine_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
