@@ -136,8 +136,16 @@ compact-sources-check: $(COMPACT_FLOW)/power_sources.toml
 	    && echo "PASS feed points of signoff/kvu_engine_compact.sources.toml equal the grid's" \
 	    || { echo "FAIL signoff/kvu_engine_compact.sources.toml differs from $(COMPACT_FLOW)/power_sources.toml"; exit 1; }
 
+# Its hand-off views are built first, since the configuration compares the committed ones with them.
+COMPACT_VIEWS = VIEW_DB=$(COMPACT_FLOW)/final.odb VIEW_NAME=kvu_engine_compact
+
+.PHONY: compact-views
+compact-views: compact
+	$(MAKE) --no-print-directory views $(COMPACT_VIEWS)
+
 signoff-compact: compact $(FLOW_BUILD)/final.def
 	@status=0; \
+	$(MAKE) --no-print-directory views $(COMPACT_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory compact-sources-check || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	$(SIGNOFF) run signoff/kvu_engine_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \

@@ -689,6 +689,55 @@ fill 0.86 um of M4, M6 and M8 (49.0 tracks per um). The top adds its own
 margin for congestion and for any buffers it places in the channel.
 
 
+Compact engine
+--------------
+
+Release 1.1's compact engine (``kvu_engine-compact``) has the same ports, pin edges and pin order,
+the same clocks, budgets and scan chains, and the same behaviour at its ports as the engine above.
+Its abstract is views/compact/kvu_engine.lef, with timing models of both modes at SS, TT and FF
+and hand-off SDC beside it, all written by ``make views VIEW_DB=build/compact/flow/final.odb
+VIEW_NAME=kvu_engine_compact``. The figures below are from
+``python3 scripts/lef_access.py views/compact/kvu_engine.lef``.
+
+The outline is 268.920 by 179.280 um (48,212 um2), with the keep-out square from (233.064,
+143.370) to the north-east corner. Four engines then take 192,848 um2 instead of 216,784 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 9 26 46
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch, least and mean (um)
+     - Span of the centres (um)
+   * - West
+     - M4
+     - 390
+     - 0.096, 0.309
+     - y = 12.732 to 132.924
+   * - East
+     - M4
+     - 706
+     - 0.096, 0.191
+     - y = 7.404 to 142.140
+   * - South
+     - M5
+     - 42
+     - 0.096, 6.509
+     - x = 0.732 to 267.612
+
+Only M8 and M9 cross the block between the supply straps, as on the larger engine. Along the whole
+block M8 has 710 free tracks and M9 has 1,065, against 760 and 1,138. Engines are spaced as before:
+two engines abut only north edge to north edge, mirrored, since east to west 74 of the M4 pins
+would overlap and north to south the 42 M5 pins of the south edge meet the other engine's
+obstruction. Every other pairing needs a channel for the pins' wires.
+
+The ring, scan and reset wiring at the top, the port budgets and the clock arrival at the port
+registers (within 30 ps of the mean, own check) follow the sections above. The sign-off figures of
+the compact database are in runs/compact.rst and its timing and IR reports in
+runs/compact_paths.txt and runs/compact_ir.txt.
+
 Keep-out
 --------
 

@@ -76,6 +76,19 @@ what = "constant_output"
 names = ["cpl_tlast", "m_axi_awburst", "m_axi_arburst", "m_axi_arsize"]
 reason = "the interface fixes them: every completion is one beat, every burst is INCR and every read beat is 32 bytes wide"
 
+# The compact engine drives the address bits below each transfer's alignment, the length bits
+# above each transfer's longest burst and the bits shared by both write IDs and both write sizes as
+# constants, where release 1.0 held them in registers.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+    "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+    "m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awid[4]", "m_axi_awid[5]",
+    "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]",
+    "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]",
+    "m_axi_awsize[0]"]
+reason = "the interface fixes them: reads start on 32-byte units and fills on 64-byte buckets, a read is one or two beats, the write IDs are 62 and 63, writes start on 8-byte slot words or 32-byte units, a log write has at most four value beats, and the write sizes are 3 and 5"
+
 # crossings
 
 [[crossing]]
@@ -109,3 +122,21 @@ output_ns = [0.0, 0.625]
 module = "kvu_inflight_table"
 text = ["end else if (d_to_finish) begin"]
 reason = "slot select sets exactly one of the five stage-6 destinations with every result, so an update of an entry always takes one of the arms before this last else"
+
+# hand-off views of the compact database, written by make views VIEW_NAME=kvu_engine_compact
+
+[[rebuilt]]
+committed = "views/compact/kvu_engine.lef"
+built = "build/views/kvu_engine_compact/kvu_engine.lef"
+
+[[rebuilt]]
+committed = "views/compact/kvu_engine_??.lib"
+built = "build/views/kvu_engine_compact/kvu_engine_??.lib"
+
+[[rebuilt]]
+committed = "views/compact/kvu_engine_shift_*.lib"
+built = "build/views/kvu_engine_compact/kvu_engine_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/compact/kvu_engine_*.sdc"
+built = "build/views/kvu_engine_compact/kvu_engine_*.sdc"
