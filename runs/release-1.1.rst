@@ -1,0 +1,26 @@
+Release 1.1 run
+===============
+
+A clean clone of commit f4532c0, with an empty build folder and the lock beside it, ran
+``make signoff SIGNOFF_ARGS=--release`` in 98 minutes. It rebuilt release 1.0's frozen database
+with its checksum (final.def 4f354ca430a2c7dbdc7e93c7165d0112) and the compact database with the
+checksum of the database described in runs/compact.rst (c0f03117fbd11e31e66e7f05b1c32913). The
+own checks passed (xcheck, scan shift through all 17 chains, floorplan and scan targets, SLVT and
+port skew, banned cells on the floorplanned, placed and final netlists).
+
+The sign-off run of ``kvu_engine-compact`` passed 30 checks, among them slack (36 items), clocks,
+electrical, ir, power, drc, lvs, equiv, rtl, gatesim, coverage, mutants, frozen (ports and pin
+order of release 1.0), rebuilt (9 of 9 views) and goals (die area 48,212 um2 against 49,000). It
+ended ``SIGNOFF FAIL`` on one check::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for kvu_engine-compact: run once with --record, and commit it
+
+The record row of the compact configuration was never written, since ``--record`` and
+``--release`` cannot be combined and no recording run was made before this one. Release 1.1 is
+therefore not signed off. The next step is one run with ``--record``, its row committed, and the
+release run repeated. ``make eco`` was not run in this clone.
+
+Figures of the same database from the whole run in the working tree (commit 3cb1255, the same
+DEF): setup slack +50.1 ps, hold slack +9.6 ps, 89,358 synthesized cells, cell area 17,661 um2
+(sign-off's figure), 95.7 mW, die 48,212 um2.

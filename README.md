@@ -5,27 +5,42 @@ storage NIC. Requests arrive on a 256-bit AXI4-Stream, are hashed and looked up 
 cache of 16 slot SRAMs and 2 tag SRAMs, and every update writes its value out of place to a log
 over a 256-bit AXI4 master before one 8-byte slot write-through swaps it in. An in-flight table of
 32 bucket locks, a retry queue and a persist queue keep each bucket's requests and completions in
-arrival order. It is one flat block of 285.120 x 190.080 um on ASAP7 at 800 MHz with 21 SRAM
-macros.
+arrival order. It is one flat block on ASAP7 at 800 MHz with 21 SRAM macros.
 
-<img src="doc/images/kvu_engine_placed.png" alt="Placement of the frozen database, cells coloured by unit" width="560">
+<img src="doc/images/kvu_engine_compact_placed.png" alt="Placement of the compact database, cells coloured by unit" width="560">
 
-The picture is the placement of the frozen database, made by `make picture`. The routed layout is
-`doc/images/kvu_engine_routed.png`.
+The picture is the placement of the compact database of release 1.1, 268.920 x 179.280 um, made
+by `make compact-pictures`; its routed layout is `doc/images/kvu_engine_compact_routed.png`.
+Release 1.0's placement is `doc/images/kvu_engine_placed.png`.
 
-There are two databases, and both are **signed off** in **release 1.0** (commit 104cc75,
-`runs/release-1.0.rst`). Release 1.0.1 (commit 6605fab, `runs/release-1.0.1.rst`) keeps both
-databases unchanged and adds their timing and IR reports, shift-mode timing models, notes on pin
-access and routing over the block, and the reasons for the surviving mutants. The **frozen database** (`make frozen`) is the layout of commit 6d4dd25,
-rebuilt unchanged since. The **kit-update ECO database** (`make eco`) replaces the cells that the
-kit update bans and is repaired at the raised M2 to M4 capacitance on the frozen database, with its
-outline, pins and SRAMs fixed. At commit 104cc75 each passed its whole sign-off with `--release`,
-`SIGNOFF PASS` in both modes at every corner (`runs/frozen.rst`, `runs/eco.rst`).
+**Release 1.1** (in progress) builds a smaller engine, `kvu_engine-compact`, from its own RTL on the
+updated kit: same function, ports, pin edges and order, scan chains and SRAMs, with the keys of
+PUTs and DELETEs kept in their retry rows and the area fixed at its causes (doc/plan.rst, section
+Compact engine). Its die is 48,212 um2 against the goal of at most 49,000 um2, from 14,020 um2 of
+cells at synthesis (release 1.0: 54,196 um2 and 17,017 um2). Its state is given below; it is not
+yet signed off. A clean checkout of commit f4532c0 rebuilt release 1.0's frozen database with its
+checksum and the compact database, its own checks passed, and `make signoff SIGNOFF_ARGS=--release`
+passed 30 checks (slack, hold, IR, DRC, LVS, equivalence, mutants, coverage, the die goal) but
+ended `SIGNOFF FAIL` on `record`: runs/signoff.csv has no row for `kvu_engine-compact` yet, which
+one `--record` run must write (`runs/release-1.1.rst`, `signoff/pending`). Layout record:
+`runs/compact.rst`. Open in release 1.1: that row and the repeated release run, `make excerpts`
+for the compact database, and the hold buffers on scan hops (2,590, cause not fixed).
+
+**Release 1.0** (commit 104cc75, `runs/release-1.0.rst`) signed off two databases of the 285.120
+x 190.080 um engine, and **release 1.0.1** (commit 6605fab, `runs/release-1.0.1.rst`) kept both
+unchanged and added their timing and IR reports, shift-mode timing models, notes on pin access and
+routing over the block, and the reasons for the surviving mutants. The **frozen database**
+(`make frozen`) is the layout of commit 6d4dd25, rebuilt unchanged since. The **kit-update ECO
+database** (`make eco`) replaces the cells that the kit update bans and is repaired at the raised
+M2 to M4 capacitance on the frozen database, with its outline, pins and SRAMs fixed. At commit
+104cc75 each passed its whole sign-off with `--release` (`runs/frozen.rst`, `runs/eco.rst`).
+Release 1.1 leaves their RTL in `rtl/`, their scripts in `flow/` and `eco/` and their views in
+`views/` as they were.
 
 The specification is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst` (design,
-floorplan, clocking, sizes). `doc/design_review.rst` keeps the review table, and
-`doc/integration.rst` the notes for the chip that instantiates the block. The RTL is frozen as of
-commit c6cee0d.
+floorplan, clocking, sizes, and the compact engine). `doc/design_review.rst` keeps the review
+tables, and `doc/integration.rst` the notes for the chip that instantiates the block. Release 1.0's
+RTL is frozen as of commit c6cee0d, and the compact RTL (`compact/files.f`) as of commit 4ec0747.
 
 ## Targets and results
 
