@@ -735,8 +735,8 @@ obstruction. Every other pairing needs a channel for the pins' wires.
 
 The ring, scan and reset wiring at the top, the port budgets and the clock arrival at the port
 registers (within 30 ps of the mean, own check) follow the sections above. The sign-off figures of
-the compact database are in runs/compact.rst and its timing and IR reports in
-runs/compact_paths.txt and runs/compact_ir.txt.
+the compact database are in runs/compact.rst and runs/release-1.1.rst. Its timing and IR
+excerpts (``make excerpts``) have not been cut yet.
 
 Keep-out
 --------
