@@ -1,5 +1,8 @@
-Release 1.1 run
-===============
+Release 1.1 runs
+================
+
+First release run (failed on record)
+------------------------------------
 
 A clean clone of commit f4532c0, with an empty build folder and the lock beside it, ran
 ``make signoff SIGNOFF_ARGS=--release`` in 98 minutes. It rebuilt release 1.0's frozen database
@@ -24,3 +27,25 @@ release run repeated. ``make eco`` was not run in this clone.
 Figures of the same database from the whole run in the working tree (commit 3cb1255, the same
 DEF): setup slack +50.1 ps, hold slack +9.6 ps, 89,358 synthesized cells, cell area 17,661 um2
 (sign-off's figure), 95.7 mW, die 48,212 um2.
+
+Recording run
+-------------
+
+A clean clone of commit 668b876, with an empty build folder and the lock beside it, ran
+``make signoff SIGNOFF_ARGS=--record`` at 8 threads for the layout and 4 jobs for sign-off, in 88
+minutes. It rebuilt release 1.0's frozen database (final.def 4f354ca430a2c7dbdc7e93c7165d0112) and
+the compact database (final.def c0f03117fbd11e31e66e7f05b1c32913, the checksum of
+runs/compact.rst), the views (9 of 9 equal to the committed ones), and the own checks passed. The
+sign-off run of ``kvu_engine-compact`` passed 30 checks and wrote the configuration's 19 figures to
+runs/signoff.csv. Its ``record`` check failed only on the pending row of the record, under which
+nothing failed any more, as sign-off asks such a row to be removed::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row kvu_engine-compact:record: remove the row
+            note: 19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL kvu_engine-compact (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+The figures are those of the earlier whole run: setup +50.1 ps, hold +9.6 ps, 89,358 synthesized
+cells, cell area 17,661 um2, 95.68 mW, die 48,212 um2, 1,000 lookups and 134.7 updates per
+kcycle. The rows and the removal of the pending row are committed together.
+

@@ -18,6 +18,25 @@ kvu_engine,setup_slack_ns,0.084637
 kvu_engine,synth_cells,106548
 kvu_engine,timed_endpoints,131364
 kvu_engine,wire_length_um,1.34648e+06
+kvu_engine-compact,bench_get_hit_latency_cycles,10
+kvu_engine-compact,bench_header_read_latency_cycles,9
+kvu_engine-compact,bench_lookups_per_kcycle,1000
+kvu_engine-compact,bench_mixed_lookups_per_kcycle,534.1
+kvu_engine-compact,bench_mixed_updates_per_kcycle,61.2
+kvu_engine-compact,bench_updates_per_kcycle,134.7
+kvu_engine-compact,cell_area_um2,17660.8
+kvu_engine-compact,core_area_um2,47248.5
+kvu_engine-compact,die_area_um2,48212
+kvu_engine-compact,excepted_endpoints,892
+kvu_engine-compact,exceptions,18
+kvu_engine-compact,hold_slack_ns,0.009597
+kvu_engine-compact,max_delays_ns,11.25
+kvu_engine-compact,period_ns,1.25
+kvu_engine-compact,power_mw,95.6797
+kvu_engine-compact,setup_slack_ns,0.050142
+kvu_engine-compact,synth_cells,89358
+kvu_engine-compact,timed_endpoints,110816
+kvu_engine-compact,wire_length_um,1.18481e+06
 kvu_engine-eco,bench_get_hit_latency_cycles,10
 kvu_engine-eco,bench_header_read_latency_cycles,9
 kvu_engine-eco,bench_lookups_per_kcycle,1000
