@@ -12,6 +12,8 @@ include compact/compact.mk
 include tools/equiv_compact.mk
 include tools/area.mk
 include scripts/hazard.mk
+include scripts/hold.mk
+include scripts/compare.mk
 -include model/murphi/model.mk
 
 BENCH_BUILD = build/bench
@@ -35,6 +37,9 @@ help:
 	@echo "make hazard         directed hazard runs (HAZARD_FILES=\"-f compact/files.f\" for the compact RTL)"
 	@echo "make signoff        the compact engine to GDS, its own checks and its whole sign-off run"
 	@echo "make signoff-release-1.0   release 1.0's two databases and both whole sign-off runs"
+	@echo "make excerpts-compact   worst paths and IR drop of the compact sign-off run (make excerpts for all)"
+	@echo "make hold           hold account of the compact and release 1.0 databases (runs/hold_tables.rst)"
+	@echo "make setup-compare  setup at SS of the compact database, flow against sign-off (runs/compact_setup.txt)"
 	@echo "make ci             what continuous integration runs"
 
 # Testbench
@@ -92,18 +97,27 @@ ci-early: compact-early
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-# Worst paths and IR drop of both databases, cut from sign-off runs (their --out folders; needs matplotlib)
+# Worst paths and IR drop of the databases, cut from sign-off runs (their --out folders; needs
+# matplotlib): make excerpts for all three, excerpts-release-1.0 or excerpts-compact for one release
 FROZEN_RUN ?= build/signoff/kvu_engine
 ECO_RUN ?= build/signoff/kvu_engine-eco
+COMPACT_RUN ?= build/signoff/kvu_engine-compact
 
-.PHONY: excerpts
-excerpts:
+.PHONY: excerpts excerpts-release-1.0 excerpts-compact
+excerpts: excerpts-release-1.0 excerpts-compact
+
+excerpts-release-1.0:
 	python3 scripts/path_excerpts.py $(FROZEN_RUN) > runs/frozen_paths.txt.new && mv runs/frozen_paths.txt.new runs/frozen_paths.txt
 	python3 scripts/path_excerpts.py $(ECO_RUN) > runs/eco_paths.txt.new && mv runs/eco_paths.txt.new runs/eco_paths.txt
 	python3 scripts/ir_report.py $(FROZEN_RUN) $(FLOW_BUILD)/final.def signoff/kvu_engine.sources.toml doc/images/ir_frozen.png \
 	    --title "Frozen database, static IR drop at the workload's power (TT)" > runs/frozen_ir.txt.new && mv runs/frozen_ir.txt.new runs/frozen_ir.txt
 	python3 scripts/ir_report.py $(ECO_RUN) $(ECO_BUILD)/final.def signoff/kvu_engine.sources.toml doc/images/ir_eco.png \
 	    --title "ECO database, static IR drop at the workload's power (TT)" > runs/eco_ir.txt.new && mv runs/eco_ir.txt.new runs/eco_ir.txt
+
+excerpts-compact:
+	python3 scripts/path_excerpts.py $(COMPACT_RUN) > runs/compact_paths.txt.new && mv runs/compact_paths.txt.new runs/compact_paths.txt
+	python3 scripts/ir_report.py $(COMPACT_RUN) $(COMPACT_FLOW)/final.def signoff/kvu_engine_compact.sources.toml doc/images/ir_compact.png \
+	    --title "Compact database, static IR drop at the workload's power (TT)" > runs/compact_ir.txt.new && mv runs/compact_ir.txt.new runs/compact_ir.txt
 
 .PHONY: sources-check signoff signoff-frozen signoff-eco
 sources-check: $(FLOW_BUILD)/power_sources.toml

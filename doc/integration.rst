@@ -735,8 +735,11 @@ obstruction. Every other pairing needs a channel for the pins' wires.
 
 The ring, scan and reset wiring at the top, the port budgets and the clock arrival at the port
 registers (within 30 ps of the mean, own check) follow the sections above. The sign-off figures of
-the compact database are in runs/compact.rst and runs/release-1.1.rst. Its timing and IR
-excerpts (``make excerpts``) have not been cut yet.
+the compact database are in runs/compact.rst and runs/release-1.1.rst. Its worst paths, port
+groups and IR drop are in runs/compact_paths.txt and runs/compact_ir.txt (``make
+excerpts-compact``), described in runs/reports.rst, section Compact database. Hold at the input
+ports at FF reads +20.7 ps at ``m_axi``, +26.4 ps at ``cpl``, +112.7 ps at ``req`` and +23.2 ps at
+the scan inputs, all counted from the block's mean clock arrival with a minimum input delay of 0.
 
 Keep-out
 --------

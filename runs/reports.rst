@@ -165,3 +165,118 @@ Not checked
 
 Dynamic drop, the drop at any other activity or corner, and current in signal wires were not
 computed. The SRAMs' own grids are their LEF pins only.
+
+Compact database (release 1.1)
+==============================
+
+The compact database's reports were cut by ``make excerpts-compact`` from the recording run of
+release 1.1 (``runs/release-1.1.rst``), a whole run of ``signoff/kvu_engine_compact.toml`` with
+``--record`` in a clean checkout, whose compact DEF had the checksum
+c0f03117fbd11e31e66e7f05b1c32913. The same scripts write ``runs/compact_paths.txt``,
+``runs/compact_ir.txt`` and ``doc/images/ir_compact.png``. ``make setup-compare`` writes
+``runs/compact_setup.txt`` from the same run and the same database.
+
+Worst paths
+-----------
+
+========================  ===========  ========================================================
+Path                      Slack        What limits it
+========================  ===========  ========================================================
+setup, func SS, worst 3   +50.1,       the table's free count: ``match_bucket[1][15]`` to
+                          +69.8,       ``free_count[5]``, a select and OR tree into a chain of
+                          +69.9 ps     seven full adders; the table's ``free_entry[0]`` from the
+                                       select stage's context; the write skid buffer behind
+                                       ``m_axi_wready``, as in release 1.0
+setup, shift SS, worst 3  +4,636.9,    ``ring_load`` into the ring's shift register at 100 MHz
+                          +4,644.5,
+                          +4,645.6 ps
+hold, func and shift SS   +31.0 ps     ``u_hash.spare_valid`` to ``u_axi.r_data[80]``
+hold, func and shift FF   +9.6 ps      ``u_cache.tag_write_data[15]`` to
+                                       ``u_cpl.u_port.out_data[108]``, capture clock 42 ps
+                                       later than the launch clock
+========================  ===========  ========================================================
+
+==============  ==================  ======================================
+Port group      Setup SS / hold FF  Endpoint of the worst setup path
+                (ps)
+==============  ==================  ======================================
+req in          +138.0 / +112.7     ingress skid buffer ``out_data``
+req out         +203.3 / +200.5     ``req_tready``
+cpl in          +112.7 / +26.4      completion skid buffer, from
+                                    ``cpl_tready``
+cpl out         +224.8 / +54.1      ``cpl_tdata[32]``
+m_axi in        +69.9 / +20.7       write skid buffer, from ``m_axi_wready``
+m_axi out       +166.3 / +59.6      ``m_axi_araddr[24]``
+ring in         +4,636.9 / none     ring shift register, from ``ring_load``
+ring out        +5,585.0 / +142.3   ``ring_so``
+scan in         +5,633.7 / +23.2    ``u_ring.shift[100]`` (SI), shift
+scan out        +5,534.3 / +52.7    ``scan_out[16]``, shift
+==============  ==================  ======================================
+
+Of 55,413 setup and 55,190 hold endpoints, 53 setup endpoints at SS lie within 100 ps of zero and
+none within 50 ps; at FF, 6,410 hold endpoints lie within 25 ps.
+
+IR drop
+-------
+
+==========  ==============================================
+Rail        Compact
+==========  ==============================================
+VDD worst   7.96 mV (1.138%) at ``sram_clock_1518657`` (113.3, 177.9)
+VDD mean    1.77 mV
+VSS worst   7.40 mV (1.056%) at ``sram_clock_1518657`` (113.3, 178.2)
+VSS mean    1.71 mV
+==========  ==============================================
+
+The worst nodes lie in the top row of the channels between the north slot SRAMs, as in release 1.0.
+The highest current of one grid segment is on M9 next to a bump, 2.42 mA on a 1.6 um strap.
+
+.. image:: ../doc/images/ir_compact.png
+   :width: 100%
+
+Flow against sign-off
+---------------------
+
+On the same DEF the flow's timer reads setup at SS as +26.1 ps, sign-off as +50.1 ps (release 1.0:
++68.5 and +84.6). ``runs/compact_setup.txt`` lists every endpoint's slack in functional mode at SS
+under six set-ups, each differing from the one before it in one thing, and gives the ten worst
+endpoints by the flow and by sign-off side by side:
+
+===================  ============================================================  ===========  ========
+List                 Set-up                                                        Worst slack  Median
+                                                                                                change
+===================  ============================================================  ===========  ========
+flow                 the flow's timer, both corners' libraries in one session,     +26.1        (base)
+                     its extraction
+one_corner           the slow corner's libraries alone                             +26.1        +0.3
+cuts                 and the kit's via resistances on the cut layers               +26.1        +0.0
+sta_flow_spef        OpenROAD's timer on the flow's SPEF                           +35.5        +0.6
+sta_own_extraction   OpenROAD's timer on OpenROAD's extraction of the DEF          +50.1        +4.1
+signoff              sign-off's report                                             +50.1        +0.0
+===================  ============================================================  ===========  ========
+
+The median change is over all 55,408 endpoints, from the list above it. What makes the two differ:
+
+* *Wire parasitics* (the largest part). The flow extracts inside its own tool; its SPEF carries 15%
+  more capacitance on the median net than OpenROAD's extraction of the same DEF by the same rules
+  (9% over the sum of all nets, 243.6 against 223.6 pF). On OpenROAD's extraction, OpenROAD's timer
+  gives sign-off's slack at every endpoint (median difference 0.0 ps): +14.6 ps on the worst
+  endpoint and +4.1 ps in the median. Setting the kit's via resistances on the cut layers changes no
+  slack of the flow's extraction.
+* *The timer's delay calculation*, +9.4 ps on the worst endpoint, +0.6 ps in the median. On the
+  flow's own SPEF, the flow's timer takes ``match_bucket[2][31]`` through ``rebuffer10798`` as the
+  worst start of ``free_count[5]``, with 150.6 ps from clock to output; OpenROAD's timer takes
+  ``match_bucket[1][15]`` with 137.8 ps, the path sign-off reports.
+* *The libraries in one session*: the flow times both corners in one session, and the slow scene then
+  reads input-port paths 5.8 ps worse (``m_axi_wready`` into the write skid buffer: +51.5 against
+  +57.3 ps); other paths do not move.
+* *The SRAM views, derating and clock propagation* are the same in both: the same typical SRAM views
+  with their doubled derate, the same 5% derate and propagated clocks from the same constraints.
+  The clock paths of the worst endpoint differ only by their wires (capture clock 1,521.6 ps in the
+  flow, 1,523.8 ps in sign-off).
+
+So the flow repairs setup against wires about 15% heavier than sign-off sees, and against a timer
+that reads some paths up to 9 ps slower. How much area that repair cost, and whether the heavier
+wires move the hold repair, was not measured (the hold account, ``runs/hold.rst``, reads the flow's
+own extraction throughout). The flow's extraction was not changed in this release.
+
