@@ -10,15 +10,16 @@ What was read and run
 ---------------------
 
 The databases are those of the recording run of release 1.1 (``runs/release-1.1.rst``): a clean
-checkout built them with the DEF checksums c0f03117fbd11e31e66e7f05b1c32913 (compact) and
-4f354ca430a2c7dbdc7e93c7165d0112 (release 1.0, frozen). ``make hold`` reads each of them three ways
-with the flow's own timer and scenes (``scripts/hold_dump.tcl``):
+checkout of commit 668b876 built them with the DEF checksums c0f03117fbd11e31e66e7f05b1c32913
+(compact) and 4f354ca430a2c7dbdc7e93c7165d0112 (release 1.0, frozen), and ``make hold`` and ``make
+hold-stage`` ran with the scripts of commit 0170965 on a copy of that build folder. ``make hold``
+reads each database three ways with the flow's own timer and scenes (``scripts/hold_dump.tcl``):
 
 * the clock-tree database with placement estimates of the wires, the view of the clock-tree stage's
   hold repair;
 * the final database on a fresh global route with the route stage's layer adjustments, close to the
   view of the route stage's hold repair (which ran before detailed routing, on a netlist that the
-  later steps changed only by the scan-polarity swap);
+  stage's second slew repair and the scan-polarity swap changed afterwards);
 * the final database extracted with the kit's rules, as the finish stage extracts it.
 
 From each it takes the worst hold path at FF and at SS into every register and SRAM data input, every
@@ -100,7 +101,9 @@ stitch by bands of 5 ps of clock arrival at the clock-tree stage; about 300 fewe
 about 300 fewer buffers once H2.1 is fixed, for 21 mm more chain wire on 17 chains (about 1.2 mm a
 chain). The present per-hop count (1.5 buffers a buffered hop) would turn that into about 450 today,
 but most of those are H2.1's. A chain order was tried on release 1.0 and not kept
-(``runs/scan_order.rst``); the bands of clock arrival are not what was tried there.
+(``runs/scan_order.rst``): a nearest-leaf walk that priced later leaves as wire, not the bands here.
+It cut the hold buffers after the tree from 852 to 594 but those at the end only from 3,304 to
+3,019, which fits H2.1: the route stage's repair adds its buffers whatever the order.
 
 **H2.3, functional paths.** By the extracted view 1,061 of the compact database's 1,728 functional
 hold buffers are not only on paths that meet the margin without them (release 1.0: 467 of 782).
