@@ -35,6 +35,17 @@ run 2                07528c4, PASS
 ``release-1.0.rst``  both with            +84.6 /   0         +8.6 /      0            0      38,027 /
                      ``--release``,       +61.0               +10.6                            38,068
                      104cc75, PASS
+``compact.rst`` C6   compact engine, GDS  +26.1     0         +9.9        0            0      34,528
+``release-1.1.rst``  compact, whole with  +50.1     0         +9.6        0            0      34,528
+                     ``--release``,
+                     f4532c0, FAIL
+                     (record)
+``release-1.1.rst``  compact, whole with  +50.1     0         +9.6        0            0      34,528
+                     ``--record``,
+                     668b876, row written
+``release-1.1.rst``  compact, whole with  +50.1     0         +9.6        0            0      34,528
+                     ``--release``,
+                     0170965, PASS
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's
@@ -45,7 +56,9 @@ The synthesis row is the synthesizer's own estimate with ideal clocks, and the p
 estimated wires before the clock tree, both at RTL 20f9193. Records: ``synthesis.rst``, ``bench.rst``,
 ``floorplan_check.rst``, ``pdn.rst``, ``equiv.rst``, ``checks.rst``, ``cts.rst``, ``route.rst``,
 ``first_pass.rst``, ``scan_order.rst``, ``frozen.rst``, ``eco.rst``, ``views.rst``, ``reports.rst``,
-``release-1.0.rst``, ``release-1.0.1.rst``. The rows of ``first_pass.rst`` are the sign-off command's own figures on
+``release-1.0.rst``, ``release-1.0.1.rst``, and for release 1.1 ``area.rst``, ``compact.rst``,
+``hazard.rst``, ``release-1.1.rst`` and ``hold.rst``. The compact rows are the flow's own figures
+(C6) and the sign-off command's (the release 1.1 runs). The rows of ``first_pass.rst`` are the sign-off command's own figures on
 extracted wires (area from the flow's report), and ``signoff.csv`` holds the figures that run 2
 recorded.
 

@@ -49,3 +49,33 @@ The figures are those of the earlier whole run: setup +50.1 ps, hold +9.6 ps, 89
 cells, cell area 17,661 um2, 95.68 mW, die 48,212 um2, 1,000 lookups and 134.7 updates per
 kcycle. The rows and the removal of the pending row are committed together.
 
+Release run
+-----------
+
+A clean clone of commit 0170965, which holds the recorded rows, with an empty build folder and the
+lock beside it, ran ``make signoff SIGNOFF_ARGS=--release`` in 99 minutes, and then ``make frozen``
+and ``make eco`` in the same clone:
+
+==================================  ==================================  ==========================
+Database                            final.def checksum                  As recorded
+==================================  ==================================  ==========================
+release 1.0, frozen                 4f354ca430a2c7dbdc7e93c7165d0112    release 1.0 record, equal
+release 1.0, kit-update ECO         a444af39e9038a4685f8da316e4d9174    release 1.0 record, equal
+compact                             c0f03117fbd11e31e66e7f05b1c32913    runs/compact.rst, equal
+==================================  ==================================  ==========================
+
+The own checks passed (views: LEF, port slacks of the hand-off SDC; the grid's feed points;
+xcheck, scan shift through all 17 chains, floorplan and scan targets, SLVT and port skew, banned
+cells). The sign-off run ended::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kvu_engine-compact: 31 passed; not applicable: antenna, levels, faults
+
+with the die goal met (48,212 um2, at most 49,000) and every recorded figure within 2% of its row:
+setup +50.1 ps and hold +9.6 ps (FF), 89,358 synthesized cells and 26,313 registers, cell area
+17,661 um2, 95.68 mW, static IR drop 1.14% (VDD), 0 DRC violations on the sampled windows, lines
+99.8% and branches 99.7% covered, mutants 29 of 30 and 17 of 20 (control). The run shared the
+machine for 12 minutes with a CI check of commit 76ecf6b, which passed 5 of 5. Release 1.1 is
+this commit, 0170965; the later commits add records and notes only.
+

@@ -13,18 +13,16 @@ The picture is the placement of the compact database of release 1.1, 268.920 x 1
 by `make compact-pictures`; its routed layout is `doc/images/kvu_engine_compact_routed.png`.
 Release 1.0's placement is `doc/images/kvu_engine_placed.png`.
 
-**Release 1.1** (in progress) builds a smaller engine, `kvu_engine-compact`, from its own RTL on the
-updated kit: same function, ports, pin edges and order, scan chains and SRAMs, with the keys of
-PUTs and DELETEs kept in their retry rows and the area fixed at its causes (doc/plan.rst, section
-Compact engine). Its die is 48,212 um2 against the goal of at most 49,000 um2, from 14,020 um2 of
-cells at synthesis (release 1.0: 54,196 um2 and 17,017 um2). Its state is given below; it is not
-yet signed off. A clean checkout of commit f4532c0 rebuilt release 1.0's frozen database with its
-checksum and the compact database, its own checks passed, and `make signoff SIGNOFF_ARGS=--release`
-passed 30 checks (slack, hold, IR, DRC, LVS, equivalence, mutants, coverage, the die goal) but
-ended `SIGNOFF FAIL` on `record`: runs/signoff.csv has no row for `kvu_engine-compact` yet, which
-one `--record` run must write (`runs/release-1.1.rst`, `signoff/pending`). Layout record:
-`runs/compact.rst`. Open in release 1.1: that row and the repeated release run, `make excerpts`
-for the compact database, and the hold buffers on scan hops (2,590, cause not fixed).
+**Release 1.1** (commit 0170965, `runs/release-1.1.rst`) signs off a smaller engine,
+`kvu_engine-compact`, built from its own RTL on the updated kit: same function, ports, pin edges and
+order, scan chains and SRAMs, with the keys of PUTs and DELETEs kept in their retry rows and the area
+fixed at its causes (doc/plan.rst, section Compact engine). Its die is 48,212 um2 against the goal
+of at most 49,000 um2 (release 1.0: 54,196 um2). A clean checkout of commit 0170965, with an empty
+build folder and the lock beside it, rebuilt release 1.0's frozen database and the compact database
+with their checksums, passed the own checks, and ended `SIGNOFF PASS kvu_engine-compact: 31
+passed` with `make signoff SIGNOFF_ARGS=--release` in 99 minutes; in the same clone `make
+frozen` and `make eco` gave release 1.0's two DEF checksums. Layout record: `runs/compact.rst`;
+reports: `runs/reports.rst`, section Compact database; hold account: `runs/hold.rst`.
 
 **Release 1.0** (commit 104cc75, `runs/release-1.0.rst`) signed off two databases of the 285.120
 x 190.080 um engine, and **release 1.0.1** (commit 6605fab, `runs/release-1.0.1.rst`) kept both
@@ -41,6 +39,32 @@ The specification is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst
 floorplan, clocking, sizes, and the compact engine). `doc/design_review.rst` keeps the review
 tables, and `doc/integration.rst` the notes for the chip that instantiates the block. Release 1.0's
 RTL is frozen as of commit c6cee0d, and the compact RTL (`compact/files.f`) as of commit 4ec0747.
+
+## Release 1.1 against release 1.0
+
+Release 1.0: the frozen database's release record (`runs/signoff.csv`, `runs/frozen.rst`).
+Release 1.1: the release run of commit 0170965, whose figures equal the recording run's
+(`runs/release-1.1.rst`). Placed instances and hold buffers are the layout's own counts
+(`runs/compact.rst`, `runs/hold.rst`), without taps and fill.
+
+| Figure | Release 1.0 (frozen) | Release 1.1 (compact) | Source |
+|---|---|---|---|
+| die | 285.120 x 190.080 um, 54,196 um2 | 268.920 x 179.280 um, 48,212 um2 (goal at most 49,000) | sign-off `placement`, `goals` |
+| synthesized cells / registers | 106,548 / 31,437 | 89,358 / 26,313 | sign-off figure / synthesis |
+| placed instances | 128,151 | 109,951 | layout |
+| cell area (sign-off) | 21,141 um2 | 17,661 um2 | sign-off figure |
+| wire length | 1.346 m | 1.185 m | sign-off figure |
+| setup at SS | +84.6 ps | +50.1 ps | sign-off `slack` |
+| hold | +8.6 ps | +9.6 ps | sign-off `slack` |
+| power on the workload run (TT) | 97.5 mW | 95.7 mW | sign-off `power` |
+| static IR drop | VDD 1.43%, VSS 1.12% | VDD 1.14%, VSS 1.06% | sign-off `ir` |
+| hold buffers (on scan hops) | 3,304 (2,522) | 4,318 (2,590) | `runs/hold.rst` |
+| lookups / updates per kcycle | 1000 / 134.7 | 1000 / 134.7 | bench `workload` |
+| mixed phase, lookups / updates per kcycle (no bar) | 551.6 / 62.4 | 534.1 / 61.2 | bench `workload` |
+| header read of a cache hit | 9 cycles | 9 cycles | bench `latency` |
+| coverage, lines / branches | 100% / 99.8% | 99.8% / 99.7% | sign-off `coverage` |
+| mutants, all / control | 28 of 30 / 17 of 20 | 29 of 30 / 17 of 20 | sign-off `mutants` |
+| DRC, LVS | pass | pass | sign-off `drc`, `lvs` |
 
 ## Targets and results
 
@@ -94,17 +118,41 @@ sees each (`doc/design_review.rst`). A clean checkout of commit 6605fab rebuilt 
 `SIGNOFF PASS kvu_engine-eco: 31 passed` with the shift models under `rebuilt` and
 `SIGNOFF PASS kvu_engine: 29 passed` (`runs/release-1.0.1.rst`).
 
+Closed in release 1.1: the area account of release 1.0 (`runs/area.rst`), the change plan and
+its review (doc/plan.rst and doc/design_review.rst, sections on the compact engine), the Murphi
+models' compact variants, the compact RTL (frozen at 4ec0747), its layout on the updated kit
+(`runs/compact.rst`), its views (`views/compact`, under `rebuilt`) and integration notes, the
+hazard runs (`runs/hazard.rst`), the recording run and the release run (`runs/release-1.1.rst`),
+the compact database's timing and IR reports and the flow's setup figure set against sign-off's
+(`runs/reports.rst`, section Compact database), and the hold account of both releases
+(`runs/hold.rst`).
+
 Open: no sign-off item is open or pending. The frozen rows of `runs/signoff.csv` are those of
 run 2 of the first pass (commit 07528c4) and were not written again with `--record`; the frozen
 database's release runs at 6d4dd25 and 104cc75 compared its figures with them and found them
 within 2%. The instance count stays far above its estimate (below). The repository keeps no tags,
-so release 1.0 is named by its commit and not tagged.
+so the releases are named by their commits.
 
-Known weaknesses: the size stays about 2.5 times the planned 50,000 instances at the smallest sizing
-parameter, the lookup rate meets its bar with no margin, 3,851 scan hops join flops of different
-clock leaves (about 2,500 hold buffers end on scan inputs; ordering the chains by clock arrival was
+Open in the compact engine, with their causes in `runs/hold.rst`: the hold repair buffers hops and
+paths that meet its margin once it has real misses to fix (2,075 of the 4,318 hold buffers lie only
+on such paths); about 300 scan hops would need no buffer with the chains stitched in bands of 5 ps
+of clock arrival (21 mm more chain wire); the input port registers take 1,035 buffers. The flow's
+setup figure is 24 ps below sign-off's on the same DEF, mostly from its extraction (15% more net
+capacitance than OpenROAD's by the same rules) and partly from its timer (`runs/reports.rst`). The
+figures at INFLIGHT_ENTRIES=48 were not measured on the compact RTL. Mutants 1 and 106 survive with
+both hazard runs reaching their cases and passing (`runs/hazard.rst`). The mixed-phase lookup rate
+fell from 551.6 to 534.1 per kcycle; the specification sets no bar for it.
+
+Known weaknesses of release 1.0: the size stays about 2.5 times the planned 50,000 instances at the
+smallest sizing parameter, the lookup rate meets its bar with no margin, 3,851 scan hops join flops
+of different clock leaves (about 2,500 hold buffers end on scan inputs, of which 1,780 lie only on
+hops that meet the margin without them, `runs/hold.rst`; ordering the chains by clock arrival was
 tried and not kept, `runs/scan_order.rst`), the SRAM timing views are typical only, and the bench
-never reaches the hazard cases of two surviving mutants (`doc/design_review.rst`).
+never reaches the hazard cases of two surviving mutants (`doc/design_review.rst`). Its clock-tree
+script balances the early port registers before the chains are stitched again, the order that left
+a port register 32.0 ps from the mean on the compact die (`runs/compact.rst`, run C1); release 1.0
+meets its own port-skew check (22.2 ps against 30) by its placement alone. Its database is frozen
+and passes, so the script stays as it is.
 
 ## Using it
 
@@ -118,16 +166,21 @@ never reaches the hazard cases of two surviving mutants (`doc/design_review.rst`
 | `make eco` | the kit update by ECO on the frozen database, under `build/eco` |
 | `make views` | hand-off views of the ECO database (`VIEW_DB` and `VIEW_NAME` for the frozen one) |
 | `make views-readback` | the LEF and the SS models of both modes read back in a wrapper |
-| `make excerpts` | worst paths and IR drop of both databases from sign-off runs (`FROZEN_RUN`, `ECO_RUN`; needs matplotlib) |
+| `make excerpts` | worst paths and IR drop of all three databases from sign-off runs (`FROZEN_RUN`, `ECO_RUN`, `COMPACT_RUN`; needs matplotlib); `make excerpts-release-1.0` for release 1.0's two |
 | `make checks`, `make eco-checks` | own checks of the frozen and the ECO database |
 | `make equiv`, `make equiv-eco` | equivalence of the placed netlist with the RTL, and of the ECO netlist with the RTL and the frozen netlist |
 | `make early` | early sign-off on the placed design |
-| `make signoff` | both databases to GDS, the own checks and both whole sign-off runs (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make signoff` | release 1.1: the compact database and release 1.0's frozen one to GDS, the compact views and own checks, and the compact whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make signoff-release-1.0` | release 1.0's two databases and both whole sign-off runs |
+| `make synth-compact`, `make compact`, `make compact-checks` | the compact engine: synthesis, layout to GDS, own checks |
+| `make excerpts-compact` | worst paths and IR drop of the compact database from its sign-off run (`COMPACT_RUN`) |
+| `make setup-compare` | the compact database's setup at SS, the flow's timer against sign-off's, endpoint by endpoint |
+| `make hold`, `make hold-stage` | the hold account of both releases and its two repair probes (`runs/hold.rst`) |
 | `make picture` | the placement picture (needs matplotlib) |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 The project needs the sign-off command `signoff`, which judges every level; only its
-`SIGNOFF PASS` counts as signed off. A whole run of this block takes about two hours with `-j 4`
-and most of a 48 GB machine, so the two configurations are run one after the other. Synthesis,
+`SIGNOFF PASS` counts as signed off. A whole run of this block takes about 90 minutes with `-j 4`
+and most of a 48 GB machine, so configurations are run one after the other. Synthesis,
 place and route, simulation and equivalence use the tools named in `tools/README.rst`. Run records
 are in `runs/`.
