@@ -42,7 +42,8 @@ run 2                07528c4, PASS
                      (record)
 ``release-1.1.rst``  compact, whole with  +50.1     0         +9.6        0            0      34,528
                      ``--record``,
-                     668b876, row written
+                     668b876, rows
+                     written
 ``release-1.1.rst``  compact, whole with  +50.1     0         +9.6        0            0      34,528
                      ``--release``,
                      0170965, PASS

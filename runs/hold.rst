@@ -39,6 +39,10 @@ buffer that drives several paths counts as needed if any of them needs it. Only 
 path is read, so a buffer on a path that is not an endpoint's worst is counted as functional but is
 not in the path-group tables.
 
+The scripts stop with a message instead of writing a partial table: ``hold_account.py`` was seen to
+stop on a report cut short (no closing line), and ``hold_stage_summary.py`` on a line without a
+slack.
+
 Findings
 --------
 

@@ -255,7 +255,9 @@ sta_own_extraction   OpenROAD's timer on OpenROAD's extraction of the DEF       
 signoff              sign-off's report                                             +50.1        +0.0
 ===================  ============================================================  ===========  ========
 
-The median change is over all 55,408 endpoints, from the list above it. What makes the two differ:
+The median change is over all 55,408 endpoints, from the list above it. ``setup_compare.py`` stops
+where a list lacks an endpoint, a line cannot be read or a list was cut short; it was seen to stop
+on a cut list. What makes the two differ:
 
 * *Wire parasitics* (the largest part). The flow extracts inside its own tool; its SPEF carries 15%
   more capacitance on the median net than OpenROAD's extraction of the same DEF by the same rules
