@@ -88,16 +88,25 @@ early. It does not separate the hops that need buffers, because the margin also 
 (5 to 10 ps), the hold uncertainty (8 ps) and the flow's margin (5 ps): a hop needs a skew about
 20 ps under its clock-to-output. Orders that keep each chain's flops and its leaves' flops together,
 with leaves in bands of clock arrival (latest band first, a serpentine of 20 um columns within a
-band), give on the compact routed database:
+band), give on the compact clock-tree database (placement estimates, the view in which the chains
+are stitched) and on the routed one (extracted):
 
-=====================  ======================  ===============
-Order                  Hops estimated in need  Chain wire, mm
-=====================  ======================  ===============
-present                521                     65.9
-bands of 10 ps         280                     79.7
-bands of 5 ps          215                     86.8
-bands of 2 ps          210                     102.6
-=====================  ======================  ===============
+=====================  ==============  ==============  ==============  ==============
+Order                  Clock tree:     Clock tree:     Routed: hops    Chain wire, mm
+                       hops over the   hops in need    in need
+                       rule
+=====================  ==============  ==============  ==============  ==============
+present                10              570             521             65.9
+bands of 10 ps         0               340             280             80.6 / 79.7
+bands of 5 ps          0               288             215             86.5 / 86.8
+bands of 2 ps          0               261             210             100.3 / 102.6
+=====================  ==============  ==============  ==============  ==============
+
+On the clock-tree database the present order carries 945 hold buffers on hops; an order that keeps
+the rule on every hop (bands of 10 ps) leaves 340 hops in need there, about 370 buffers at the
+present 1.09 buffers a buffered hop, so it would remove about 575 of them at that stage. The chain
+wire is the sum of the distances between consecutive flops of each chain, from the clock-tree and
+the routed placement.
 
 The estimate of need here is the timer's own arithmetic from the two clock paths (the reconvergence
 credit within 0.1 ps of the timer's on every present hop) with no wire delay. *Fix in the layout:*
