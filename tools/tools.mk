@@ -10,7 +10,7 @@ INFLIGHT_ENTRIES ?= 32
 # Command lines
 SYNTH_RUN = THREADS=$(THREADS) INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES) $(SYNTH) tools/synth.tcl
 SYNTH_COMPACT_RUN = THREADS=$(THREADS) INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES) $(SYNTH) tools/synth_compact.tcl
-PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
+PNR_RUN = LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR) -threads $(THREADS) -no_splash -exit
 SIM_RUN = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --config
 
