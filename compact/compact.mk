@@ -165,3 +165,30 @@ doc/images/kvu_engine_compact_routed.png: $(COMPACT_FLOW)/final.def compact/flow
 
 .PHONY: compact-pictures
 compact-pictures: doc/images/kvu_engine_compact_placed.png doc/images/kvu_engine_compact_routed.png
+
+# Testbench runs at another in-flight entry count (BENCH_ENTRIES, 32 to 48), on a copy of the
+# testbench in the build folder whose entry count and engine parameter are set to it
+BENCH_ENTRIES ?= 48
+ENTRIES_BENCH = $(COMPACT_BUILD)/bench_entries_$(BENCH_ENTRIES)
+
+.PHONY: bench-compact-entries
+bench-compact-entries:
+	@mkdir -p $(ENTRIES_BENCH)
+	@sed -e "s/^  localparam int ENTRIES = 32;/  localparam int ENTRIES = $(BENCH_ENTRIES);/" \
+	    -e "s/^  kvu_engine dut (/  kvu_engine #(.INFLIGHT_ENTRIES(ENTRIES)) dut (/" tb/kvu_tb.sv > $(ENTRIES_BENCH)/kvu_tb.sv
+	@test $$(diff tb/kvu_tb.sv $(ENTRIES_BENCH)/kvu_tb.sv | grep -c '^>') -eq 2 || { echo "bench-compact-entries: the testbench copy did not take both changes"; exit 1; }
+	@sed "s|^tb/kvu_tb.sv$$|$(ENTRIES_BENCH)/kvu_tb.sv|" tb/bench.f > $(ENTRIES_BENCH)/bench.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module kvu_tb --Mdir $(ENTRIES_BENCH) -o Vkvu_tb \
+	    -f compact/files.f sim/cells/ICGx1_ASAP7_75t_R.sv sim/macros/*.sv -f $(ENTRIES_BENCH)/bench.f > $(ENTRIES_BENCH)/build.log 2>&1 \
+	    || (tail -30 $(ENTRIES_BENCH)/build.log; exit 1)
+	@pass=0; fail=0; \
+	for run in $(RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(ENTRIES_BENCH)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
+	    timeout 120 $(ENTRIES_BENCH)/Vkvu_tb $$args +period_ns=1.25 > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then pass=$$((pass+1)); echo "PASS $$run"; \
+	    else fail=$$((fail+1)); echo "FAIL $$run (see $$log)"; fi; \
+	    grep -h "^FIGURE" $$log || true; \
+	done; \
+	echo "bench-compact-entries $(BENCH_ENTRIES): $$pass passed, $$fail failed"; test $$fail -eq 0

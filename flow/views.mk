@@ -10,6 +10,11 @@ VIEW_RCX ?= build/kit/rcx_patterns.rules
 VIEW_RC ?= build/kit/setRC.tcl
 VIEW_GDS ?= $(dir $(VIEW_DB))final.gds
 
+# Modes whose hand-off SDC counts its mean only over registers without a clock gate. In shift mode
+# scan_en holds every gate open, where the timer passes no clock edge, so the project's mean there
+# is that of the ungated registers. Release 1.2 sets it; earlier views keep their SDCs as built.
+VIEW_UNGATED_MEAN ?=
+
 # Largest port slack difference between the hand-off SDC and the project's, in ps
 VIEW_SDC_TOLERANCE ?= 5
 
@@ -78,7 +83,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 $(VIEW_DIR)/$(VIEW_CELL)_%.sdc: constraints/$(VIEW_CELL)_%.sdc flow/views/sdc.py \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/arrivals_%_$(corner).tsv)
-	python3 flow/views/sdc.py handoff --mode $* --database $(VIEW_DB) $< $@.new --arrivals $(filter %.tsv,$^)
+	python3 flow/views/sdc.py handoff --mode $* --database $(VIEW_DB) $< $@.new --arrivals $(filter %.tsv,$^) \
+	    $(if $(VIEW_UNGATED_MEAN),--ungated-mean $(VIEW_UNGATED_MEAN))
 	@mv $@.new $@
 
 $(VIEW_DIR)/model_func.sdc: $(VIEW_DIR)/$(VIEW_CELL)_func.sdc flow/views/sdc.py

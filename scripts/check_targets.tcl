@@ -1,6 +1,7 @@
 # Holds a layout database or DEF of kvu_engine to its SLVT, keep-out and clock tree targets
 
-source flow/settings.tcl
+# TARGETS_SETTINGS names a later layout's settings, with their kit and extraction rules
+if {[info exists ::env(TARGETS_SETTINGS)]} { source $::env(TARGETS_SETTINGS) } else { source flow/settings.tcl }
 
 set db_file $::env(TARGETS_DB)
 if {[file extension $db_file] eq ".def"} {

@@ -76,3 +76,21 @@ runs/hold_stage.txt: runs/hold_tables.rst scripts/hold_stage_probe.tcl scripts/h
 
 .PHONY: hold-stage
 hold-stage: runs/hold_stage.txt
+
+# Hold account of the release 1.2 database against release 1.1's (runs/recovery_hold_tables.rst)
+$(HOLD_BUILD)/recovery_cts/summary.txt: $(RECOVERY_FLOW)/cts.odb $(HOLD_INPUTS) recovery/flow/settings.tcl
+	$(call hold_dump,recovery_cts,recovery/flow/settings.tcl,$<,estimate,-)
+
+$(HOLD_BUILD)/recovery_final/summary.txt: $(RECOVERY_FLOW)/final.odb $(HOLD_INPUTS) recovery/flow/settings.tcl
+	$(call hold_dump,recovery_final,recovery/flow/settings.tcl,$<,extract,-)
+
+runs/recovery_hold_tables.rst: $(foreach view,compact_cts compact_final recovery_cts recovery_final,$(HOLD_BUILD)/$(view)/summary.txt) \
+        scripts/hold_account.py scripts/area_account.py
+	python3 scripts/hold_account.py --compare "release 1.1, clock tree, estimated wires=$(HOLD_BUILD)/compact_cts" \
+	    "release 1.2, clock tree, estimated wires=$(HOLD_BUILD)/recovery_cts" \
+	    "release 1.1, routed, extracted=$(HOLD_BUILD)/compact_final" \
+	    "release 1.2, routed, extracted=$(HOLD_BUILD)/recovery_final" > $@.new
+	@mv $@.new $@
+
+.PHONY: hold-recovery
+hold-recovery: runs/recovery_hold_tables.rst

@@ -121,10 +121,13 @@ def read_arrivals(paths):
     return found, gated
 
 
-def choose(pins, gated):
-    """The mean arrival of all registers at each corner, and of the registers without a clock gate the one
-    whose mean of early and late arrival lies nearest it at every corner."""
+def choose(pins, gated, ungated_mean=False):
+    """The mean arrival of all registers at each corner (of those without a clock gate with
+    ungated_mean), and of the registers without a clock gate the one whose mean of early and late
+    arrival lies nearest it at every corner."""
     pins = {pin: times for pin, times in pins.items() if set(times) == set(CORNERS)}
+    if ungated_mean:
+        pins = {pin: times for pin, times in pins.items() if pin not in gated}
     if not pins:
         fail("no register has arrivals at all three corners")
     means = {corner: sum(sum(times[corner]) / 2 for times in pins.values()) / len(pins) for corner in CORNERS}
@@ -156,7 +159,7 @@ def plain(text):
     return "\n".join(lines) + "\n"
 
 
-def handoff(text, mode, arrivals, gated, source):
+def handoff(text, mode, arrivals, gated, source, ungated_mean=False):
     """The project's text with each helper call replaced by the register nearest the mean arrival."""
     lines = []
     for line in propagate(text).splitlines():
@@ -167,11 +170,12 @@ def handoff(text, mode, arrivals, gated, source):
             variable, clock = match.groups()
             if (mode, clock) not in arrivals:
                 fail(f"no arrivals of {clock} in mode {mode}")
-            pin, means, gaps, count = choose(arrivals[(mode, clock)], gated)
+            pin, means, gaps, count = choose(arrivals[(mode, clock)], gated, ungated_mean)
             times = arrivals[(mode, clock)][pin]
             lines.append(f"# {clock} counts from {pin}, the register without a clock gate whose clock arrives")
             gap = {corner: round(value, 1) + 0.0 for corner, value in gaps.items()}
-            lines.append(f"# nearest the mean of all {count} at SS, TT and FF: {gap['SS']:+.1f}, {gap['TT']:+.1f} and "
+            counted = f"the {count} without a clock gate" if ungated_mean else f"all {count}"
+            lines.append(f"# nearest the mean of {counted} at SS, TT and FF: {gap['SS']:+.1f}, {gap['TT']:+.1f} and "
                          f"{gap['FF']:+.1f} ps off means of {means['SS']:.1f}, {means['TT']:.1f} and {means['FF']:.1f} ps.")
             lines.append("# A gated one can lose its clock where scan_en holds the gate open. The top of a model of")
             lines.append("# the block adds these arrivals to the budgets instead.")
@@ -240,6 +244,8 @@ def main():
     full.add_argument("--mode", required=True)
     full.add_argument("--arrivals", nargs="+", required=True)
     full.add_argument("--database", required=True)
+    full.add_argument("--ungated-mean", nargs="*", default=[], metavar="MODE",
+                      help="modes whose mean counts only the registers without a clock gate")
     full.add_argument("sdc")
     full.add_argument("output")
     shift = sub.add_parser("scan", help="the hand-off shift SDC with scan_en timed and only the scan ports")
@@ -254,7 +260,7 @@ def main():
     if args.command == "plain":
         result = plain(text)
     elif args.command == "handoff":
-        result = handoff(text, args.mode, *read_arrivals(args.arrivals), args.sdc)
+        result = handoff(text, args.mode, *read_arrivals(args.arrivals), args.sdc, args.mode in args.ungated_mean)
         title, _, rest = result.partition("\n")
         result = f"{title}\n# Stand-alone copy of {args.sdc} for the routed database {args.database}\n{rest}"
     elif args.command == "scan":
