@@ -496,3 +496,131 @@ and update rate unchanged. The faults follow.
 The protocol models check the compact row rules in runs of their own (model/murphi/README.rst). A
 key read of a failed header beat, which they do not model, keeps its row because the error goes
 down the same delay line.
+
+Review of the hold-buffer recovery
+----------------------------------
+
+Release 1.2's change plan (kvu_engine plan, section Hold-buffer recovery) was read against the hold
+account of the compact database and its probes, the comparison of the flow's setup with sign-off's,
+the interface, the plan's sections on clocking, port budgets, scan and modes, both constraint files,
+the clock-tree, route and restitch scripts, the own checks and the sign-off limits, before the first
+layout run. The review worked through R1's removal and put-back in the four scenes and in the
+global-route, extracted and sign-off views, the order of the route stage's repairs, R2's bands and
+chain ends, and R3's move against the 30 ps port-skew bound at every corner. Its figures were read
+from the compact database's hold dumps. The SRAM clock taps, the ring chain (one band, since its
+tree spreads 4 to 5 ps) and the clock domains of the chains are not changed by the plan, so no
+lockup latch is needed. The layout then took R1 from the repair's own option instead of a removal
+pass, which settles D4 and D5 differently from the fixes first proposed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - Hold repaired on global-route wires reads worse once routed at some endpoints (48
+       functional endpoints and 111 scan hops of the compact database by more than 5 ps, up to
+       15 and 27 ps). With the padding gone, those endpoints miss, and no step after detailed
+       routing repairs hold.
+     - serious
+     - A hold ECO stage on the routed database (``recovery/flow/hold_eco.tcl``) extracts the
+       wires, repairs every endpoint under the 5 ps margin in the four scenes, legalizes the new
+       cells with the others locked and routes only the touched nets again.
+     - ``eco_timing_before.txt`` and ``eco_timing.txt`` of the stage, sign-off ``slack``
+     - Built, see runs/recovery.rst
+   * - D2
+     - The flow's extraction carries about 13% more net capacitance than sign-off's, so sign-off
+       times short data paths faster and reads hold lower than the flow on trimmed endpoints.
+     - serious
+     - The cause was named first (R4: the two extractors, not a flow setting). The hold ECO keeps
+       5 ps on the flow's extraction, and sign-off's hold at FF is compared with the flow's.
+     - Sign-off ``slack`` (hold, func and shift, FF), runs/recovery.rst
+     - Built, see runs/recovery.rst
+   * - D3
+     - In the route stage the hold repair is followed by the second slew repair, the scan-polarity
+       swap and rerouting, and hold is not read again before detailed routing.
+     - serious
+     - The hold ECO stage reads every endpoint on extracted wires after the route stage's last
+       change and repairs what misses. The finish stage reports hold per scene again.
+     - ``eco_timing.txt``, ``final_timing.txt``, sign-off ``slack``
+     - Built
+   * - D4
+     - A removal pass that judges chained or shared hold buffers one at a time can take a whole
+       chain off a path, and a put-back per load multiplies a shared buffer.
+     - minor
+     - No removal pass. The hold repair is limited to endpoints under its margin
+       (``hold_repair_options``, set by the layout hook), so it adds no padding to take off.
+     - Hold buffer counts of each stage, ``make hold-recovery``
+     - Not applicable
+   * - D5
+     - The plan does not say which cells count as hold buffers, and a choice by master would take
+       port buffers, chain-head buffers, clock buffers or one inverter of a pair.
+     - minor
+     - Hold buffers are the cells that a hold repair adds (named ``hold`` and a number), as in the
+       hold account. No cell is taken off.
+     - ``make hold-recovery``
+     - Not applicable
+   * - D6
+     - With the latest band first, every core chain would begin on its latest leaf, about 25 ps
+       late at SS against the 30 ps port-skew bound, since the head is a port register.
+     - serious
+     - Each core chain begins on the leaf nearest the registers' mean arrival at FF, runs from the
+       latest band to the earliest, and ends on the next nearest leaf, so that its scan_out
+       register is near the mean too. The end keeps the rule that no chain ends on a
+       synchronizer's first stage.
+     - Sign-off ``clocks``, ``recovery-check-targets``, ``recovery-scan-shift``
+     - Built
+   * - D7
+     - The port-register step runs after the banding, so a delayed port register leaves its band
+       and its hops break the latest-first order.
+     - minor
+     - Accepted. The step delays 82 registers on 21 leaves. Hops between leaves that miss the
+       margin before the hold repair are counted after it.
+     - ``cts_summary.txt`` (hops in need)
+     - Measured
+   * - D8
+     - The 22.5 ps skew of the port-to-register group is a path figure that holds the derates.
+       Midway, the port registers lie only +1.4 ps from the mean at FF, and moving them 20 ps
+       earlier at FF puts them past the 30 ps bound at SS.
+     - serious
+     - R3 is taken as a reading first, with its target bounded at 12 ps early at SS and the
+       port-register step left as it is.
+     - runs/recovery.rst (R3)
+     - See runs/recovery.rst
+   * - D9
+     - An input register clocked earlier launches earlier into everything it drives, the staging
+       SRAMs' write data among them (42 ps against 50 ps of hold), and loses part of the
+       reconvergence credit.
+     - minor
+     - Only input registers would move, on a buffer of their own, and only where every path in
+       and out keeps its margin.
+     - runs/recovery.rst (R3)
+     - See runs/recovery.rst
+   * - D10
+     - The bands are drawn on placement estimates at the clock-tree stage, and the plan does not
+       say which arrival is banded.
+     - minor
+     - Bands use the midway arrival at FF in functional mode, and the stage stops if a flop has
+       none. The hops in need are counted by the timer before the hold repair.
+     - ``cts_summary.txt``
+     - Built
+   * - D11
+     - The jumps between bands add chain wire in crowded regions and load the launching flops.
+     - minor
+     - Accepted and measured: the chain wire is reported by the stage, and global routing must
+       end without overflow before detailed routing.
+     - ``cts_summary.txt``, ``route_congestion_repair.rpt``, sign-off setup at SS
+     - Measured
+   * - D12
+     - The own port-skew check reads a later database with release 1.0's settings and extraction
+       rules, and only functional mode at SS and FF.
+     - minor
+     - ``check_targets.tcl`` takes the database's own settings (``TARGETS_SETTINGS``). TT and
+       shift mode are left to sign-off's ``clocks`` check.
+     - ``recovery-check-targets``, sign-off ``clocks``
+     - Built, TT and shift not added

@@ -1114,3 +1114,72 @@ alone, with the same settings for both RTLs.
 
 The compact RTL was frozen at this synthesis. Its closure runs change only the layout scripts.
 
+
+Hold-buffer recovery
+--------------------
+
+Release 1.2 lays out the same compact netlist again, from the same placed database, so the
+outline, pins, pin order, SRAM places and the placement before the clock tree stay as release
+1.1's. Only the clock-tree, route and finish stages change, in ``recovery/flow``, and the result is
+signed off as ``kvu_engine-recovery``. The changes follow the causes named in the hold account of
+the compact database (runs/hold.rst, Findings). The compact database has 4,318 hold buffers, and
+the changes below aim at 2,400 or fewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 30 22
+
+   * - Change
+     - What the layout does
+     - Why
+     - Expected figure
+   * - R1
+     - After each hold repair, at the clock-tree stage and at global route, every hold buffer
+       whose worst hold path keeps the 5 ps margin without it, at FF and SS in both modes,
+       comes off in one step. Timing is read again, and each former load of a removed buffer
+       that now misses the margin gets buffers back, one at a time, until it meets it.
+     - The repair buffers endpoints several picoseconds above its margin once it has real
+       misses (H2.1).
+     - Up to 2,075 fewer hold buffers by the extracted view, at least 1,395 by the route
+       stage's view.
+   * - R2
+     - The scan chains are stitched again once the tree stands, in bands of 5 ps of clock
+       arrival at FF, latest band first. Each chain keeps its flops, each leaf's flops stay
+       together, and a band's leaves run in a serpentine of 20 um columns.
+     - Every scan hop that needs a hold buffer joins two leaves, and the capture leaf arrives
+       later than the launch leaf (H2.2).
+     - About 300 fewer hops in need, for about 21 mm more chain wire on 17 chains.
+   * - R3
+     - The clock of the input-port registers is read against release 1.0 first. Where the
+       registers are late against the mean, the layout clocks them earlier, within the 30 ps
+       port-skew bound at every corner.
+     - 1,035 hold buffers sit on 309 input paths, 4.2 a port against 2.7 in release 1.0
+       (H2.3).
+     - Part of the 1,035; each 10 ps earlier saves about one buffer a port.
+   * - R4
+     - The cause of the flow's heavier extraction is named by extracting the same routed
+       database both ways. The flow changes only where a setting misreads the kit.
+     - The flow's setup at SS reads 24 ps below sign-off's, 14.6 ps of it from extraction
+       (H3, runs/compact_setup.txt).
+     - A smaller gap in ``make setup-compare``, or the cause on record.
+
+What can break, and where each change is checked:
+
+* Hold at SS as well as FF, and in shift mode as well as functional mode. The recovery reads the
+  worst of the four scenes on every pin it touches, and sign-off reads every mode and corner.
+* The SRAMs' 50 ps hold, which their typical views ask at every corner. Register-to-SRAM hold
+  buffers come off only where the SRAM pin keeps the margin without them.
+* Setup. A removed hold buffer puts its loads on the driver, which then drives more. The stage
+  repairs setup and slew after the recovery, and setup at SS by sign-off must stay at +45 ps or
+  better.
+* The port-skew bound of 30 ps at every corner (sign-off's ``clocks`` check and the own port-skew
+  check), and the output side's budgets, if the input-port registers are clocked earlier. The
+  input paths have over 400 ps of setup slack at SS.
+* Scan shift through all 17 chains, which the own shift test runs on the final netlist, and the
+  chain ends, which must not fall on a synchronizer's first stage.
+* Chain wire and routing. The banded order adds about 21 mm of wire, mostly on M2 and M3. Global
+  route must end without overflow.
+* Power and IR drop. Fewer cells lower the power on the workload run, and the grid is unchanged.
+
+Release 1.1's database stays buildable, with its checksum, from the same sources, since the
+recovery stages have scripts and a build folder of their own.

@@ -47,3 +47,33 @@ It is not built.
 The synthesis estimate (ideal clocks, wires by fan-out) had a worst slack of -443 ps; the
 placement's repair brought it to +85.6 ps at SS on estimated wires (``runs/route.rst`` and the
 table in ``runs/README.rst`` follow it further).
+
+The compact RTL at 48 entries
+-----------------------------
+
+The compact RTL of release 1.1 was synthesized at both ends of the parameter's range
+(``make synth-compact INFLIGHT_ENTRIES=32`` and ``=48``), and the twelve bench runs were run at 48
+on a copy of the testbench in the build folder whose entry count and engine parameter are set to
+it (``make bench-compact-entries BENCH_ENTRIES=48``), since the committed testbench runs at 32. At 48
+an entry costs about 224 registers and 692 cells, almost all in the in-flight table, and the SRAMs
+are unchanged. The larger table does not raise throughput, and the workload run fails its limit of
+125 updates per kcycle with 117.7, on every seed from 1 to 5; the release RTL gives the same 117.7
+at 48. In the PUT phase the hash stage holds a header for about 314 cycles once in every 128 PUTs.
+The cause was not traced, so the interface's range of 32 to 48 is not met at 48 and stays open. The
+other eleven runs pass, and the parameter stays at 32.
+
+=======================================  ===============  ===============
+Figure                                   32 entries       48 entries
+=======================================  ===============  ===============
+cells                                    89,379           100,452
+registers                                26,313           29,890
+cell and SRAM area um2                   30,311           32,194
+standard-cell area um2                   14,020           15,903
+SLVT share of cells                      2.4%             2.8%
+updates per kcycle (workload)            134.7            117.7 (fails)
+lookups per kcycle (workload)            1000.0           1000.0
+mixed phase, lookups / updates           534.1 / 61.2     534.1 / 61.2
+header read latency, cycles              9                9
+GET hit latency, cycles                  10               10
+bench runs passing                       12 of 12         11 of 12
+=======================================  ===============  ===============
