@@ -47,6 +47,8 @@ run 2                07528c4, PASS
 ``release-1.1.rst``  compact, whole with  +50.1     0         +9.6        0            0      34,528
                      ``--release``,
                      0170965, PASS
+``recovery.rst``     release 1.2 layout,  +60.9     0         +5.3        0            0      34,362
+                     GDS, 147c891
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's

@@ -13,6 +13,15 @@ The picture is the placement of the compact database of release 1.1, 268.920 x 1
 by `make compact-pictures`; its routed layout is `doc/images/kvu_engine_compact_routed.png`.
 Release 1.0's placement is `doc/images/kvu_engine_placed.png`.
 
+**Release 1.2** (in progress, `runs/recovery.rst`) lays out release 1.1's compact netlist again
+from its placed database, with the same outline, pins and SRAM places, and signs it off as
+`kvu_engine-recovery` (`make signoff`). The hold repair is limited to the endpoints under its
+margin, the scan chains are stitched in bands of clock arrival, and a hold ECO on the routed
+database repairs what detailed routing moved under the margin: 1,296 hold buffers against release
+1.1's 4,318, with the flow's setup at SS +60.9 ps and hold at FF +5.3 ps. Its own checks pass
+(`make recovery-checks`); its recording and release runs are recorded in `runs/release-1.2.rst`
+as they are made.
+
 **Release 1.1** (commit 0170965, `runs/release-1.1.rst`) signs off a smaller engine,
 `kvu_engine-compact`, built from its own RTL on the updated kit: same function, ports, pin edges and
 order, scan chains and SRAMs, with the keys of PUTs and DELETEs kept in their retry rows and the area
@@ -170,7 +179,11 @@ and passes, so the script stays as it is.
 | `make checks`, `make eco-checks` | own checks of the frozen and the ECO database |
 | `make equiv`, `make equiv-eco` | equivalence of the placed netlist with the RTL, and of the ECO netlist with the RTL and the frozen netlist |
 | `make early` | early sign-off on the placed design |
-| `make signoff` | release 1.1: the compact database and release 1.0's frozen one to GDS, the compact views and own checks, and the compact whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make signoff` | release 1.2: the compact database and release 1.2's layout of it to GDS, its views and own checks, and its whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make signoff-compact` | release 1.1: the compact database and release 1.0's frozen one to GDS, the compact views and own checks, and the compact whole sign-off run |
+| `make recovery`, `make recovery-checks`, `make recovery-views` | release 1.2's layout from the compact placement, its own checks and its hand-off views |
+| `make hold-recovery` | the hold account of release 1.2's database against release 1.1's (`runs/recovery_hold_tables.rst`) |
+| `make bench-compact-entries` | every testbench run on the compact RTL at another in-flight entry count (`BENCH_ENTRIES`, 48 by default) |
 | `make signoff-release-1.0` | release 1.0's two databases and both whole sign-off runs |
 | `make synth-compact`, `make compact`, `make compact-checks` | the compact engine: synthesis, layout to GDS, own checks |
 | `make excerpts-compact` | worst paths and IR drop of the compact database from its sign-off run (`COMPACT_RUN`) |
