@@ -56,3 +56,22 @@ kvu_engine-eco,setup_slack_ns,0.061001
 kvu_engine-eco,synth_cells,128151
 kvu_engine-eco,timed_endpoints,131364
 kvu_engine-eco,wire_length_um,1.34757e+06
+kvu_engine-recovery,bench_get_hit_latency_cycles,10
+kvu_engine-recovery,bench_header_read_latency_cycles,9
+kvu_engine-recovery,bench_lookups_per_kcycle,1000
+kvu_engine-recovery,bench_mixed_lookups_per_kcycle,534.1
+kvu_engine-recovery,bench_mixed_updates_per_kcycle,61.2
+kvu_engine-recovery,bench_updates_per_kcycle,134.7
+kvu_engine-recovery,cell_area_um2,17494
+kvu_engine-recovery,core_area_um2,47248.5
+kvu_engine-recovery,die_area_um2,48212
+kvu_engine-recovery,excepted_endpoints,892
+kvu_engine-recovery,exceptions,18
+kvu_engine-recovery,hold_slack_ns,0.00385
+kvu_engine-recovery,max_delays_ns,11.25
+kvu_engine-recovery,period_ns,1.25
+kvu_engine-recovery,power_mw,95.8669
+kvu_engine-recovery,setup_slack_ns,0.080078
+kvu_engine-recovery,synth_cells,89358
+kvu_engine-recovery,timed_endpoints,110816
+kvu_engine-recovery,wire_length_um,1.23025e+06
