@@ -11,16 +11,19 @@ arrival order. It is one flat block on ASAP7 at 800 MHz with 21 SRAM macros.
 
 The picture is the placement of the compact database of release 1.1, 268.920 x 179.280 um, made
 by `make compact-pictures`; its routed layout is `doc/images/kvu_engine_compact_routed.png`.
-Release 1.0's placement is `doc/images/kvu_engine_placed.png`.
+Release 1.0's placement is `doc/images/kvu_engine_placed.png`, and release 1.2's routed layout, on the same
+placement, `doc/images/kvu_engine_recovery_routed.png` (`make recovery-pictures`).
 
-**Release 1.2** (in progress, `runs/recovery.rst`) lays out release 1.1's compact netlist again
-from its placed database, with the same outline, pins and SRAM places, and signs it off as
-`kvu_engine-recovery` (`make signoff`). The hold repair is limited to the endpoints under its
-margin, the scan chains are stitched in bands of clock arrival, and a hold ECO on the routed
-database repairs what detailed routing moved under the margin: 1,296 hold buffers against release
-1.1's 4,318, with the flow's setup at SS +60.9 ps and hold at FF +5.3 ps. Its own checks pass
-(`make recovery-checks`); its recording and release runs are recorded in `runs/release-1.2.rst`
-as they are made.
+**Release 1.2** (`runs/release-1.2.rst`, layout record `runs/recovery.rst`) lays out release 1.1's
+compact netlist again from its placed database, with the same outline, pins and SRAM places, and
+signs it off as `kvu_engine-recovery` (`make signoff`). The hold repair is limited to the endpoints
+under its margin, the scan chains are stitched in bands of 5 ps of clock arrival, and a hold ECO on
+the routed database repairs what detailed routing moved under the margin: 1,296 hold buffers
+against release 1.1's 4,318. A clean checkout of commit 147c891 ended `SIGNOFF PASS
+kvu_engine-recovery: 30 passed` with `--record` (setup at SS +80.1 ps, hold +3.85 ps); the
+release run of commit c8e00ac, which holds the recorded rows, is the last step and its record goes
+into `runs/release-1.2.rst`. Power on the workload run came out 0.19 mW
+above release 1.1's, which misses its target (below).
 
 **Release 1.1** (commit 0170965, `runs/release-1.1.rst`) signs off a smaller engine,
 `kvu_engine-compact`, built from its own RTL on the updated kit: same function, ports, pin edges and
@@ -48,6 +51,27 @@ The specification is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst
 floorplan, clocking, sizes, and the compact engine). `doc/design_review.rst` keeps the review
 tables, and `doc/integration.rst` the notes for the chip that instantiates the block. Release 1.0's
 RTL is frozen as of commit c6cee0d, and the compact RTL (`compact/files.f`) as of commit 4ec0747.
+
+## Release 1.2 against release 1.1
+
+Both columns are sign-off figures of the same RTL and die: release 1.1 from its release run
+(commit 0170965), release 1.2 from the recording run of commit 147c891 (`runs/release-1.2.rst`).
+Hold buffers are counted as in `runs/hold.rst` (`make hold-recovery`).
+
+| Figure | Release 1.1 | Release 1.2 | Target of release 1.2 |
+|---|---|---|---|
+| hold buffers (on scan hops / functional) | 4,318 (2,590 / 1,728) | 1,296 (314 / 982) | at most 2,400: met |
+| of those, only on paths that meet the margin without them | 2,075 | 168 | |
+| setup at SS | +50.1 ps | +80.1 ps | at least +45 ps: met |
+| hold (FF, both modes) | +9.6 ps | +3.85 ps | 0 or more: met |
+| power on the workload run (TT) | 95.68 mW | 95.87 mW | below 95.68 mW: missed |
+| switching / clock power | 7.77 / 5.82 mW | 7.97 / 5.96 mW | |
+| static IR drop, VDD | 1.14% | 1.13% | within 2.5%: met |
+| placed instances / cell area | 109,951 / 17,661 um2 | 107,856 / 17,494 um2 | |
+| wire length / wire capacitance | 1.185 m / 223.6 pF | 1.230 m / 237.2 pF | |
+| scan chain wire (flop to flop) | 65.9 mm | 127.5 mm | |
+| port skew (sign-off; own check at SS) | 21.8 ps; 22.7 ps (release 1.0 rules) | 26.0 ps; 27.7 ps | within 30 ps: met |
+| die, outline, pins, SRAM places | 48,212 um2 | the same (sign-off `frozen`, own outline check) | unchanged: met |
 
 ## Release 1.1 against release 1.0
 
@@ -142,15 +166,38 @@ database's release runs at 6d4dd25 and 104cc75 compared its figures with them an
 within 2%. The instance count stays far above its estimate (below). The repository keeps no tags,
 so the releases are named by their commits.
 
-Open in the compact engine, with their causes in `runs/hold.rst`: the hold repair buffers hops and
-paths that meet its margin once it has real misses to fix (2,075 of the 4,318 hold buffers lie only
-on such paths); about 300 scan hops would need no buffer with the chains stitched in bands of 5 ps
-of clock arrival (21 mm more chain wire); the input port registers take 1,035 buffers. The flow's
-setup figure is 24 ps below sign-off's on the same DEF, mostly from its extraction (15% more net
-capacitance than OpenROAD's by the same rules) and partly from its timer (`runs/reports.rst`). The
-figures at INFLIGHT_ENTRIES=48 were not measured on the compact RTL. Mutants 1 and 106 survive with
-both hazard runs reaching their cases and passing (`runs/hazard.rst`). The mixed-phase lookup rate
-fell from 551.6 to 534.1 per kcycle; the specification sets no bar for it.
+Closed in release 1.2: the change plan for the hold buffers and its review (doc/plan.rst, section
+Hold-buffer recovery; doc/design_review.rst, twelve rows), the layout of `recovery/flow` with its
+own checks, views (`views/recovery`, under `rebuilt`) and record (`runs/recovery.rst`), the hold
+account against release 1.1 (1,296 hold buffers against the target of 2,400), the causes of the
+flow's heavier extraction (the two extractors, no flow setting) and of the input-port hold buffers
+(the compact read port's RTL), and the compact RTL measured at 48 in-flight entries
+(`runs/synthesis.rst`).
+
+Open in release 1.2:
+
+- Power on the workload run is 95.87 mW against the target of below 95.68 mW, after one layout
+  attempt. Internal power and leakage did not fall with the 3,000 hold buffers, while the banded
+  chains doubled the flop-to-flop chain wire (127.5 mm against 65.9 mm), which the flops' outputs
+  switch in functional mode too: switching power rose by 0.20 mW and clock power by 0.14 mW. Wider
+  bands or a limit on the hop length are the next attempts. Sign-off sets no bar on power, so no
+  pending row is written for it.
+- Hold at sign-off is +3.85 ps at FF, against +5.3 ps by the flow. The flow's extraction reads more
+  capacitance than sign-off's (`runs/recovery.rst`, R4), which makes its hold figure optimistic; the
+  hold ECO's 5 ps margin covered it here.
+- 914 hold buffers remain on the input-port paths: the compact AXI master registers each read-data
+  bit straight from its input buffer. An earlier clock for those registers saved at most 128 buffers
+  in a trial and pushed other port registers over the 30 ps bound, so it was not built; the RTL is
+  frozen for this release.
+- The own port-skew check reads functional mode at SS and FF only; TT and shift mode are left to
+  sign-off's `clocks` check (design review, D12). Release 1.1's own check still extracts with
+  release 1.0's rules.
+- At INFLIGHT_ENTRIES=48 the workload run fails its limit with 117.7 updates per kcycle (release
+  and compact RTL alike), so the interface's range of 32 to 48 holds only at 32; the cause is not
+  traced.
+- Mutants 1 and 106 survive with both hazard runs reaching their cases and passing
+  (`runs/hazard.rst`). The mixed-phase lookup rate is 534.1 per kcycle against release 1.0's
+  551.6; the specification sets no bar for it.
 
 Known weaknesses of release 1.0: the size stays about 2.5 times the planned 50,000 instances at the
 smallest sizing parameter, the lookup rate meets its bar with no margin, 3,851 scan hops join flops
