@@ -49,6 +49,9 @@ run 2                07528c4, PASS
                      0170965, PASS
 ``recovery.rst``     release 1.2 layout,  +60.9     0         +5.3        0            0      34,362
                      GDS, 147c891
+``release-1.2.rst``  release 1.2, whole   +80.1     0         +3.9        0            0      34,362
+                     with ``--record``,
+                     147c891, PASS
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's

@@ -160,4 +160,28 @@ the port skew at most 27.7 ps at SS, banned cells, outline and pins against rele
 same check failing on a moved SRAM and a moved pin). The layout picture is
 ``doc/images/kvu_engine_recovery_routed.png``.
 
+Sign-off against release 1.1
+----------------------------
+
+The recording run of release 1.2 (runs/release-1.2.rst) read setup at SS +80.1 ps (release 1.1:
++50.1 ps) and hold +3.85 ps at FF (+9.6 ps). Power on the workload run came out 95.87 mW against
+95.68 mW, which misses the aim of going below release 1.1:
+
+==========================  ===========  ===========
+Power at TT, mW             release 1.1  release 1.2
+==========================  ===========  ===========
+total                       95.68        95.87
+internal                    59.94        59.93
+switching                   7.77         7.97
+leakage                     2.77         2.77
+of the total, clock         5.82         5.96
+wire capacitance, pF        223.6        237.2
+==========================  ===========  ===========
+
+The 3,000 hold buffers that went saved almost no internal power or leakage, since a hold buffer is
+small and switches only with the data it delays. The banded chains doubled the chain wire, and a
+flop's scan output is its functional output, so that wire switches in functional mode as well;
+switching power rose with the wire capacitance (+13.7 pF). Bands of 10 ps or a limit on the length
+of a hop would trade a few hold buffers for less wire; neither was run.
+
 .. include:: recovery_hold_tables.rst
