@@ -52,6 +52,9 @@ run 2                07528c4, PASS
 ``release-1.2.rst``  release 1.2, whole   +80.1     0         +3.9        0            0      34,362
                      with ``--record``,
                      147c891, PASS
+``release-1.2.rst``  release 1.2, whole   +80.1     0         +3.9        0            0      34,362
+                     with ``--release``,
+                     c8e00ac, PASS
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's

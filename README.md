@@ -20,9 +20,11 @@ signs it off as `kvu_engine-recovery` (`make signoff`). The hold repair is limit
 under its margin, the scan chains are stitched in bands of 5 ps of clock arrival, and a hold ECO on
 the routed database repairs what detailed routing moved under the margin: 1,296 hold buffers
 against release 1.1's 4,318. A clean checkout of commit 147c891 ended `SIGNOFF PASS
-kvu_engine-recovery: 30 passed` with `--record` (setup at SS +80.1 ps, hold +3.85 ps); the
-release run of commit c8e00ac, which holds the recorded rows, is the last step and its record goes
-into `runs/release-1.2.rst`. Power on the workload run came out 0.19 mW
+kvu_engine-recovery: 30 passed` with `--record` (setup at SS +80.1 ps, hold +3.85 ps); a
+clean checkout of commit c8e00ac, which holds the recorded rows, then ended `SIGNOFF PASS
+kvu_engine-recovery: 31 passed` with `make signoff SIGNOFF_ARGS=--release` in 105 minutes, and in
+the same clone release 1.1's and release 1.0's databases gave their checksums. **Release 1.2 is
+commit c8e00ac.** Power on the workload run came out 0.19 mW
 above release 1.1's, which misses its target (below).
 
 **Release 1.1** (commit 0170965, `runs/release-1.1.rst`) signs off a smaller engine,
