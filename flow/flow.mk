@@ -8,10 +8,12 @@ FLOW_BUILD = build/flow
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
+# Two makes on one build folder can write the same stamp, so each writes a temporary of its own
+# and renames it. $PPID is the make that runs the recipe, the same for every line of it.
 define content_stamp
 @mkdir -p $(dir $1)
-@{ md5sum $2; echo "$3"; } > $1.new
-@if cmp -s $1.new $1; then rm -f $1.new; else mv $1.new $1; fi
+@{ md5sum $2; echo "$3"; } > $1.new.$$PPID
+@if cmp -s $1.new.$$PPID $1; then rm -f $1.new.$$PPID; else mv $1.new.$$PPID $1; fi
 endef
 
 .PHONY: kvu_always

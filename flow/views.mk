@@ -32,6 +32,10 @@ view_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
 
 $(VIEW_DIR)/%: THREADS = $(VIEW_THREADS)
 
+# Temporary of one output, named after the make that writes it so that two makes on one folder
+# keep theirs apart. $PPID is that make, the same for every line of a recipe.
+VIEW_NEW = $@.new.$$PPID
+
 # script, log name, further environment
 define view_session
 @mkdir -p $(VIEW_DIR)
@@ -62,8 +66,8 @@ $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_DIR)/$(VIEW_CELL).v $(VIEW_DIR)/$(VIEW_CELL)
 
 $(VIEW_DIR)/lef_check.txt: $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_DIR)/$(VIEW_CELL).v $(VIEW_DIR)/obstructions.txt flow/views/check_lef.py
 	@python3 flow/views/check_lef.py --netlist $(VIEW_DIR)/$(VIEW_CELL).v --obstructions $(VIEW_DIR)/obstructions.txt \
-	    $< > $@.new || { cat $@.new; exit 1; }
-	@mv $@.new $@
+	    $< > $(VIEW_NEW) || { cat $(VIEW_NEW); exit 1; }
+	@mv $(VIEW_NEW) $@
 	@tail -1 $@
 
 # Parasitics
@@ -83,9 +87,9 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 $(VIEW_DIR)/$(VIEW_CELL)_%.sdc: constraints/$(VIEW_CELL)_%.sdc flow/views/sdc.py \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/arrivals_%_$(corner).tsv)
-	python3 flow/views/sdc.py handoff --mode $* --database $(VIEW_DB) $< $@.new --arrivals $(filter %.tsv,$^) \
+	python3 flow/views/sdc.py handoff --mode $* --database $(VIEW_DB) $< $(VIEW_NEW) --arrivals $(filter %.tsv,$^) \
 	    $(if $(VIEW_UNGATED_MEAN),--ungated-mean $(VIEW_UNGATED_MEAN))
-	@mv $@.new $@
+	@mv $(VIEW_NEW) $@
 
 $(VIEW_DIR)/model_func.sdc: $(VIEW_DIR)/$(VIEW_CELL)_func.sdc flow/views/sdc.py
 	python3 flow/views/sdc.py model $< $@
@@ -106,9 +110,9 @@ $(VIEW_DIR)/$(VIEW_CELL)_shift_%.lib: $(VIEW_DIR)/$(VIEW_CELL).spef $(VIEW_DIR)/
         flow/views/keep_arcs.py
 	$(call view_session,flow/views/model.tcl,model_shift_$*,VIEW_MODE=shift VIEW_CORNER=$(call view_upper,$*))
 	@python3 flow/views/keep_arcs.py --sdc $(VIEW_DIR)/model_shift.sdc $(foreach pin,clk ring_clk scan_en scan_in* scan_out*,--require '$(pin)') \
-	    $@ $@.new || { rm -f $@; exit 1; }
-	@sed -i '1s|^/\* generated-by.*|/* Shift-mode timing model of the routed kvu_engine, written by make views (flow/views/model.tcl, flow/views/keep_arcs.py) */|' $@.new
-	@mv $@.new $@
+	    $@ $(VIEW_NEW) || { rm -f $@; exit 1; }
+	@sed -i '1s|^/\* generated-by.*|/* Shift-mode timing model of the routed kvu_engine, written by make views (flow/views/model.tcl, flow/views/keep_arcs.py) */|' $(VIEW_NEW)
+	@mv $(VIEW_NEW) $@
 
 # Port slacks under the project's and the hand-off constraints, with the flow's timer and with
 # OpenROAD's, which sign-off runs
@@ -149,8 +153,8 @@ VIEW_PORT_TABLES = $(foreach folder,$(VIEW_DIR) $(VIEW_DIR)/openroad,$(foreach m
 # the choice of that register and are only listed.
 $(VIEW_DIR)/sdc_compare.txt: $(VIEW_PORT_TABLES) flow/views/compare_sdc.py flow/views/readback.py
 	@python3 flow/views/compare_sdc.py --timer openroad $(VIEW_DIR)/openroad --timer flow $(VIEW_DIR) --judge openroad \
-	    --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --tolerance $(VIEW_SDC_TOLERANCE) $@.new || { cat $@.new; exit 1; }
-	@mv $@.new $@
+	    --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --tolerance $(VIEW_SDC_TOLERANCE) $(VIEW_NEW) || { cat $(VIEW_NEW); exit 1; }
+	@mv $(VIEW_NEW) $@
 	@grep -E "^(PASS|NOTE)" $@
 
 # Read-back: the LEF and the SS models in a wrapper, against the flat block at SS
@@ -178,8 +182,8 @@ $(VIEW_READBACK)/model_ports_shift.tsv: $(VIEW_READBACK)/wrapper.v $(VIEW_READBA
 $(VIEW_DIR)/readback.txt: $(VIEW_READBACK)/model_ports.tsv $(VIEW_DIR)/ports_func_ss_project.tsv \
         $(VIEW_DIR)/openroad/ports_func_ss_project.tsv flow/views/readback.py
 	python3 flow/views/readback.py table --sdc $(VIEW_DIR)/$(VIEW_CELL)_func.sdc --flat $(VIEW_DIR)/ports_func_ss_project.tsv \
-	    --openroad $(VIEW_DIR)/openroad/ports_func_ss_project.tsv --model $< $@.new
-	@mv $@.new $@
+	    --openroad $(VIEW_DIR)/openroad/ports_func_ss_project.tsv --model $< $(VIEW_NEW)
+	@mv $(VIEW_NEW) $@
 
 # In shift the flat block is timed under the model's own constraints, since the project's hold scan_en
 $(VIEW_DIR)/ports_scan_ss.tsv: $(VIEW_PORT_INPUTS) $(VIEW_DIR)/scan.sdc
@@ -192,21 +196,26 @@ $(VIEW_DIR)/openroad/ports_scan_ss.tsv: $(VIEW_PORT_INPUTS) $(VIEW_DIR)/$(VIEW_C
 $(VIEW_DIR)/readback_shift.txt: $(VIEW_READBACK)/model_ports_shift.tsv $(VIEW_DIR)/ports_scan_ss.tsv \
         $(VIEW_DIR)/openroad/ports_scan_ss.tsv flow/views/readback.py
 	python3 flow/views/readback.py table --sdc $(VIEW_DIR)/scan.sdc --flat $(VIEW_DIR)/ports_scan_ss.tsv \
-	    --openroad $(VIEW_DIR)/openroad/ports_scan_ss.tsv --model $< $@.new
-	@mv $@.new $@
+	    --openroad $(VIEW_DIR)/openroad/ports_scan_ss.tsv --model $< $(VIEW_NEW)
+	@mv $(VIEW_NEW) $@
 
 # Targets
 # The check of the LEF brings the abstract and both netlists, the comparison the hand-off SDCs.
 VIEW_FILES = $(VIEW_DIR)/$(VIEW_CELL).gds $(VIEW_DIR)/lef_check.txt $(addprefix $(VIEW_DIR)/,$(VIEW_LIBS)) \
     $(VIEW_DIR)/sdc_compare.txt
 
+# A make that finds the folder locked waits for the other to finish, then finds its views up to date.
+VIEW_LOCK = $(VIEW_DIR)/views.lock
+
 .PHONY: views views-readback views-repeat
 views:
-	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) $(VIEW_FILES)
+	@mkdir -p $(VIEW_DIR)
+	@flock -n $(VIEW_LOCK) true || echo "views: waiting for another make in $(VIEW_DIR)"
+	@flock $(VIEW_LOCK) $(MAKE) --no-print-directory -j $(VIEW_JOBS) $(VIEW_FILES)
 	@cd $(VIEW_DIR) && ls -lL $(VIEW_CELL).gds $(VIEW_CELL).v $(VIEW_CELL)_phys.v $(VIEW_CELL).spef $(VIEW_SMALL)
 
 views-readback: views
-	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) $(VIEW_DIR)/readback.txt $(VIEW_DIR)/readback_shift.txt
+	@flock $(VIEW_LOCK) $(MAKE) --no-print-directory -j $(VIEW_JOBS) $(VIEW_DIR)/readback.txt $(VIEW_DIR)/readback_shift.txt
 	@column -t -s "$$(printf '\t')" $(VIEW_DIR)/readback.txt
 	@column -t -s "$$(printf '\t')" $(VIEW_DIR)/readback_shift.txt
 

@@ -123,3 +123,10 @@ That is far inside the 10 ns shift period but two core periods at 800 MHz, so th
 ``scan_en`` more than one functional cycle to settle before capture. The model reads it 11 ps late,
 because it gives the port one capacitance for the whole tree. OpenROAD's flat timing stands beside
 the flow's timer in ``readback_shift.txt`` and differs from it by 0.2 ps at most.
+
+Two makes that reach one view folder (``make recovery-views`` beside ``make views`` of the same set)
+wrote the same ``.new`` files, and the first stopped after 24 s at ``mv: cannot stat``. In twenty
+pairs on built views, racing stamps also got new times that called for synthesis again. Each make
+now writes temporaries named by its own process number, and ``make views`` holds ``views.lock`` in
+the folder, so a second make waits and finds its views up to date. Side by side again, both ended
+well after 440 s with the 18 view files identical to those of a single build.
