@@ -192,3 +192,124 @@ bench-compact-entries:
 	    grep -h "^FIGURE" $$log || true; \
 	done; \
 	echo "bench-compact-entries $(BENCH_ENTRIES): $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Where the PUT phase of the workload run waits, at BENCH_ENTRIES in-flight entries. A probe
+# bound into a copy of the testbench counts until the lookup takes its first GET.
+TRACE_BENCH = $(COMPACT_BUILD)/trace_entries_$(BENCH_ENTRIES)
+
+define TRACE_PROBE
+module kvu_entries_probe #(parameter int ENTRIES = 32);
+  bit put_phase = 1;
+  longint cycles = 0;
+  longint puts = 0;
+  longint held = 0;
+  longint hold_run = 0;
+  longint hold_longest = 0;
+  int long_holds = 0;
+  longint window_held = 0;
+  longint entry_wait_held = 0;
+  longint port_taken_held = 0;
+  longint persist_full = 0;
+  longint ready_since[ENTRIES];
+  longint ready_longest = 0;
+  int ready_longest_entry = 0;
+  int busy_peak = 0;
+  bit window_was_shut = 0;
+  int committed = 0;
+
+  wire hash_held = dut.u_front.u_hash.out_valid && !dut.u_front.u_hash.out_ready;
+  wire window_shut = hash_held && !dut.u_lookup.u_arbiter.log_window_ok;
+  wire [7:0] new_seq = dut.u_lookup.new_ctx.log_seq;
+
+  initial foreach (ready_since[entry]) ready_since[entry] = 0;
+
+  always @(posedge kvu_tb.clk) if (put_phase && dut.u_front.port_open) begin
+    int older;
+    int first_entry;
+    longint older_wait;
+    cycles++;
+
+    // Reasons the hash output waits
+    if (hash_held) begin
+      held++;
+      hold_run++;
+      if (!dut.u_lookup.u_arbiter.log_window_ok) window_held++;
+      if (dut.u_lookup.u_arbiter.ewl_busy && dut.u_lookup.u_arbiter.free_any) entry_wait_held++;
+      if (dut.u_lookup.u_arbiter.port_taken_hold) port_taken_held++;
+    end else begin
+      if (hold_run >= 64) long_holds++;
+      if (hold_run > hold_longest) hold_longest = hold_run;
+      if (window_was_shut)
+        $display("TRACE [%0d] released after %0d cycles, %0d entries busy, %0d PUTs committed meanwhile", kvu_tb.cycle, hold_run,
+                 ENTRIES - int'(dut.u_lookup.u_table.free_count), committed);
+      hold_run = 0;
+    end
+
+    // Occupancy and ready time of each entry
+    if (dut.u_lookup.u_persist.count == 40) persist_full++;
+    if (ENTRIES - int'(dut.u_lookup.u_table.free_count) > busy_peak) busy_peak = ENTRIES - int'(dut.u_lookup.u_table.free_count);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!dut.u_lookup.u_table.ready_vector[entry]) ready_since[entry] = cycles;
+      if (cycles - ready_since[entry] > ready_longest) begin
+        ready_longest = cycles - ready_since[entry];
+        ready_longest_entry = entry;
+      end
+    end
+
+    // PUTs that keep the log window shut: 64 or more numbers older than the waiting one
+    if (window_shut && !window_was_shut) begin
+      older = 0;
+      first_entry = ENTRIES;
+      older_wait = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (dut.u_lookup.u_table.valid[entry] && dut.u_lookup.u_table.stored[entry].opcode == 2'd2
+            && 8'(new_seq - dut.u_lookup.u_table.stored[entry].log_seq) >= 8'd64) begin
+          older++;
+          if (entry < first_entry) first_entry = entry;
+          if (cycles - ready_since[entry] > older_wait) older_wait = cycles - ready_since[entry];
+        end
+      end
+      $display("TRACE [%0d] PUT %0d (sequence %0d) held by the log window: %0d older PUTs in entries %0d and up, ready for up to %0d cycles, %0d entries ready, persist queue %0d of 40",
+               kvu_tb.cycle, puts, new_seq, older, first_entry, older_wait,
+               $countones(dut.u_lookup.u_table.ready_vector), dut.u_lookup.u_persist.count);
+    end
+    window_was_shut = window_shut;
+    if (window_shut && dut.u_lookup.release_put) committed++;
+    if (!hash_held) committed = 0;
+
+    // Counters at the end of the PUT phase
+    if (dut.u_lookup.new_valid && dut.u_lookup.new_ready) begin
+      if (dut.u_lookup.new_ctx.opcode == 2'd2) begin
+        puts++;
+      end else begin
+        put_phase = 0;
+        $display("TRACE entries %0d: PUT phase of %0d cycles for %0d PUTs", ENTRIES, cycles, puts);
+        $display("TRACE hash output held %0d cycles, %0d holds of 64 cycles or more, longest %0d", held, long_holds, hold_longest);
+        $display("TRACE held by log window %0d, entry wait list %0d, stage-3 port taken %0d cycles (a cycle can count twice)", window_held, entry_wait_held, port_taken_held);
+        $display("TRACE persist queue full %0d cycles, busy entries up to %0d, longest ready wait %0d cycles (entry %0d)",
+                 persist_full, busy_peak, ready_longest, ready_longest_entry);
+      end
+    end
+  end
+endmodule
+
+bind kvu_tb kvu_entries_probe #(.ENTRIES(ENTRIES)) u_probe();
+endef
+
+.PHONY: bench-compact-trace
+bench-compact-trace:
+	$(shell mkdir -p $(TRACE_BENCH))$(file >$(TRACE_BENCH)/kvu_entries_probe.sv,$(value TRACE_PROBE))
+	@sed -e "s/^  localparam int ENTRIES = 32;/  localparam int ENTRIES = $(BENCH_ENTRIES);/" \
+	    -e "s/^  kvu_engine dut (/  kvu_engine #(.INFLIGHT_ENTRIES(ENTRIES)) dut (/" tb/kvu_tb.sv > $(TRACE_BENCH)/kvu_tb.sv
+	@grep -q "^  localparam int ENTRIES = $(BENCH_ENTRIES);" $(TRACE_BENCH)/kvu_tb.sv && grep -q "INFLIGHT_ENTRIES(ENTRIES)) dut" $(TRACE_BENCH)/kvu_tb.sv \
+	    || { echo "bench-compact-trace: the testbench copy did not take the entry count"; exit 1; }
+	@sed "s|^tb/kvu_tb.sv$$|$(TRACE_BENCH)/kvu_tb.sv|" tb/bench.f > $(TRACE_BENCH)/bench.f
+	@echo $(TRACE_BENCH)/kvu_entries_probe.sv >> $(TRACE_BENCH)/bench.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module kvu_tb --Mdir $(TRACE_BENCH) -o Vkvu_tb \
+	    -f compact/files.f sim/cells/ICGx1_ASAP7_75t_R.sv sim/macros/*.sv -f $(TRACE_BENCH)/bench.f > $(TRACE_BENCH)/build.log 2>&1 \
+	    || (tail -30 $(TRACE_BENCH)/build.log; exit 1)
+	@timeout 120 $(TRACE_BENCH)/Vkvu_tb +test=workload +period_ns=1.25 > $(TRACE_BENCH)/workload.log 2>&1; \
+	grep -h -E "^(TRACE|FIGURE updates)" $(TRACE_BENCH)/workload.log; \
+	grep -q "^TRACE entries $(BENCH_ENTRIES):" $(TRACE_BENCH)/workload.log \
+	    || { echo "bench-compact-trace: no counters from the PUT phase (see $(TRACE_BENCH)/workload.log)"; exit 1; }
