@@ -10,6 +10,7 @@ include scripts/kit.mk
 include eco/eco.mk
 include compact/compact.mk
 include recovery/recovery.mk
+include spares/spares.mk
 include tools/equiv_compact.mk
 include tools/area.mk
 include scripts/hazard.mk

@@ -624,3 +624,108 @@ pass, which settles D4 and D5 differently from the fixes first proposed.
        shift mode are left to sign-off's ``clocks`` check.
      - ``recovery-check-targets``, sign-off ``clocks``
      - Built, TT and shift not added
+
+Review of the spare cells
+-------------------------
+
+Release 1.3's plan (kvu_engine plan, section Spare cells) was read against the specification, the
+release 1.2 record, the sign-off tool's notes on ECOs, scan and ASAP7, and the scripts that carry
+it out. The review also read the placed spares and the three clock-tree trials of the scan order.
+It was done after those trials had run and before the first routed build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The first walk took the nearest leaf when no leaf within 15 um was safe, so it made hops
+       to leaves up to 35 ps later (372 hops in need, 907 hold buffers at the tree stage).
+     - serious
+     - The search for a safe leaf widens to 30 and 60 um, and the fallback takes the least late
+       leaf within 15 um.
+     - Tree-stage summary of the second walk
+     - Built: 257 hops in need, 808 hold buffers
+   * - P2
+     - The walk appended the tail leaf wherever it lay, up to 163 um from the walk's end.
+     - serious
+     - The three leaves after the head nearest the mean are kept for the end and walked to in
+       turn.
+     - Tree-stage chain wire, own port-skew check
+     - Built
+   * - P3
+     - 15 spare cells near the north mouth of the tag pair were legalized into its soft
+       blockage, because only the anchor was tested.
+     - serious
+     - Anchors keep 6 um from every blockage, and the stage stops if a spare overlaps one.
+     - Spare stage, route overflow
+     - Built: none in a blockage
+   * - P4
+     - The spare flops are unclocked registers, which sign-off's ``constrained`` might fail.
+     - serious
+     - Sign-off's early run on the placed spares before routing.
+     - Early run: ``constrained`` passed
+     - Closed
+   * - P5
+     - The hold ECO reads one parasitics file for all four scenes, where the sign-off notes
+       report a fast-corner hold 6 ps off from reading one file for several corners.
+     - serious
+     - Sign-off extracts every corner with the same rules and its three files are equal; the
+       stage stops if SS and FF differ. On release 1.2's final database, sign-off's file read
+       this way gave hold at FF +3.8 ps against sign-off's +3.85 ps.
+     - ``eco_timing_before.txt``, sign-off ``slack``
+     - Shown on release 1.2
+   * - P6
+     - Nets that the ECO adds have no sign-off parasitics, and the stage's report after it uses
+       the flow's extraction.
+     - serious
+     - The repair aims 1 ps past the margin. Sign-off's own ``slack`` on the final database is
+       the judge, read before the recording run.
+     - Sign-off ``slack``
+     - See runs/spares.rst
+   * - P7
+     - Nothing checked a moved, resized or connected spare; the stages only count names.
+     - serious
+     - The own spare check reads the final DEF: modules as planned, masters, fixed, inside
+       their squares, inputs tied, outputs free and reach, and fails on a removed spare and on
+       a connected output.
+     - ``make spares-check``, ``spares-check-fault``
+     - Built
+   * - P8
+     - Sites in the channel between the staging SRAM banks are 25.9 um from the nearest spare,
+       against the 20 um first planned.
+     - minor
+     - The plan states 26 um there, and the check holds that bound.
+     - ``make spares-check``
+     - Closed
+   * - P9
+     - The first spare flops were plain DFFHQNx1, against "every flop is a scan flop".
+     - minor
+     - SDFHx1 spares with clock, scan enable and scan input tied low; the restitch skips them.
+     - Own shift test
+     - Built
+   * - P10
+     - The walk judges a hop by the midway arrival at FF only.
+     - minor
+     - Left as it is. The hops in need are counted at the tree stage and repaired in all four
+       scenes.
+     - Tree-stage summary
+     - Open
+   * - P11
+     - Some plan figures differed from the scripts (tie-net pins, share of free area).
+     - minor
+     - Corrected in the plan.
+     - Reading
+     - Closed
+   * - P12
+     - A first sign-off of the new configuration can't pass without its views and recorded
+       figures.
+     - minor
+     - The views are built and committed first, and the recording run writes the figures.
+     - Sign-off ``rebuilt``, ``record``
+     - See runs/release-1.3.rst

@@ -1183,3 +1183,115 @@ What can break, and where each change is checked:
 
 Release 1.1's database stays buildable, with its checksum, from the same sources, since the
 recovery stages have scripts and a build folder of their own.
+
+Spare cells
+-----------
+
+Release 1.3 lays out the compact netlist again from release 1.1's placed database, as release 1.2
+did, and adds spare cells so that a later logic fix can be made in metal alone, with the placement
+and every base layer frozen. The layout scripts are in ``spares/flow`` and the result is signed
+off as ``kvu_engine-spares``. The outline, pins, pin order and SRAM places stay release 1.1's.
+
+Fixes that we expect in this engine are small changes to control logic: inverting, gating or
+selecting a signal (a missed condition in a state machine, a wrong polarity of a valid or a
+stall), holding a few bits of new state (a flag that delays a grant by a cycle, a counter bit), and
+changing a constant (a limit or a mode bit). The spare module is drawn from those kinds. All of its
+cells are allowed by the updated kit (no fractional cells, no banned AOI21, OAI21, XOR2 or XNOR2),
+and all are RVT, the flavour of most of the logic.
+
+===============  =====  ==========================================================
+Cell             Count  Use in a fix
+===============  =====  ==========================================================
+INVx2            2      inverting a signal, or a second stage for a select
+NAND2x1          2      gating, and XOR or XNOR built from four NAND2s over modules
+NOR2x1           2      gating on an active-low condition
+AOI22x1          1      a 2:1 select with an inverted output, or a wide gate
+OAI22x1          1      the dual of the AOI22, for active-low conditions
+AO22x1           1      a 2:1 select that keeps the polarity
+BUFx4            1      driving a long new net, or a delay for hold
+SDFHx1           2      new state, scan flop like every other; reset by a spare gate on D
+TIEHIx1          1      a constant one for a changed constant, output free
+TIELOx1          1      the constant zero that ties the module's inputs
+===============  =====  ==========================================================
+
+A module holds 14 cells and 1.81 um2. The core is cut into squares of 12.96 um (48 rows), and
+every square whose rows cover at least a quarter of it gets one module, at the free site nearest
+its centre. A site is free where a row holds it and no placement blockage lies within 6 um, so
+modules stay out of the SRAMs, their halos, the keep-out and the soft blockages at the mouths of
+the channels by the tag SRAMs. The legalizer spreads a module over up to 5 um and does not honour
+soft blockages, hence the distance, and the stage stops if any spare overlaps a blockage. Modules
+do lie in the four channels between the SRAM columns, where the hold buffers of the SRAM inputs
+also go. On the compact die this gives 206 modules, 2,884 cells and 372.4 um2, 2.1% of
+release 1.2's standard-cell area of 17,494 um2. The squares put a module within about one pitch of
+any free site: every site outside the macros, halos and keep-out lies within 20 um (Manhattan) of a
+cell of each kind, except in the channel between the staging SRAM banks, whose ten rows are too
+few for a module of their own, where the bound is 26 um.
+
+Every input of a spare is tied to its module's TIELOx1, and every output is left unconnected, so a
+spare never switches. The spare flops' clock, scan-enable and scan-input pins are tied low too.
+They are not on the clock tree, which is then unchanged, and they take no part in skew, the
+port-skew bound or hold. The chains are stitched again at the clock tree and skip every cell named
+``spare_*``. A flop that a fix uses gets its clock from the nearest leaf net of the tree, which
+adds a sink to a leaf of at most 20, so the fix database must pass hold at FF and SS in both
+modes, the clock slew and port-skew bounds, the shift test and equivalence with the new RTL.
+
+Spares are kept through every later step:
+
+* They are placed before the clock tree, with every other cell locked, and then marked as fixed,
+  so no later legalization moves them and the tree, repair and fill work around them.
+* The spare gates, tie cells and tie nets are dont_touch, so repair neither resizes, buffers nor
+  removes them. The spare flops are not, because the tree builder refuses a dont_touch flop. They
+  are on no timing path and no repair reaches them. Sign-off's early run on the placed spares
+  passed ``constrained`` with their clock pins tied.
+* Each layout stage writes the spare count into its reports, and an own check reads the final
+  DEF (below).
+
+The cost: 1.4% of the free core area of about 26,900 um2, leakage of 2,884 idle RVT cells (a few
+microwatts at TT), no switching, and one short tie net of 32 pins in each module, mostly on M1 and
+M2.
+
+Release 1.3 also takes up the two figures that release 1.2 left behind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 30 22
+
+   * - Change
+     - What the layout does
+     - Why
+     - Expected figure
+   * - S1
+     - The scan chains are ordered to shorten the flop-to-flop chain wire. Release 1.2's bands
+       of 5 ps count as the first attempt. The second widens the bands to 15 ps, so a chain
+       crosses its strip in three passes instead of eight. The third walks from leaf to leaf,
+       each time to the nearest leaf clocked no more than 5 ps later than the current one,
+       looked for within 15 um, then 30 and 60 um; where there is none, it takes the least late
+       leaf within 15 um, and that hop gets hold buffers. Within a leaf the flops run to the
+       nearest. The head is the leaf nearest the mean, and the three next nearest are walked to
+       last. Each attempt is judged at
+       the clock-tree stage by chain wire, hops in need and hold buffers, and the best by power
+       at sign-off.
+     - A flop's scan output is its functional output, so chain wire switches in functional
+       mode. Release 1.2's bands doubled it from 65.9 to 127.5 mm and added 0.20 mW of
+       switching power.
+     - A chain wire near release 1.1's 66 mm with no more than about 300 scan-hop hold buffers,
+       and power on the workload run below 95.68 mW.
+   * - S2
+     - The hold ECO on the routed database reads sign-off's own parasitics of that database,
+       which sign-off extracts from its DEF (parasitics by corner), in place of the flow's
+       extraction, and repairs to the 5 ps margin with 1 ps in hand for the rerouted nets.
+     - The flow's extraction reads about 15% more net capacitance, so its 5 ps were +3.85 ps at
+       sign-off.
+     - Hold at sign-off of +5 ps or more, for a few tens of buffers more.
+
+What can break, and where it is checked:
+
+* A spare removed, moved or resized by a repair, or a spare output connected. The own spare
+  check reads the final DEF.
+* Spares counted as dangling logic or unread inputs, and spare flops as unclocked registers, in
+  sign-off's structure and timing checks, and the spare flops in its equivalence proof against
+  the RTL, where they have no counterpart. Sign-off reads the netlist of the final DEF.
+* Congestion by the tag SRAMs. No module lies in the soft blockages there, and global route must
+  end without overflow.
+* Shift mode: the chains and the own shift test through all 17 chains are unchanged in kind.
+* LVS, since every spare pin is on a net or deliberately left open.
