@@ -94,3 +94,21 @@ runs/recovery_hold_tables.rst: $(foreach view,compact_cts compact_final recovery
 
 .PHONY: hold-recovery
 hold-recovery: runs/recovery_hold_tables.rst
+
+# Hold account of the release 1.3 database against release 1.2's (runs/spares_hold_tables.rst)
+$(HOLD_BUILD)/spares_cts/summary.txt: $(SPARES_FLOW)/cts.odb $(HOLD_INPUTS) spares/flow/settings.tcl
+	$(call hold_dump,spares_cts,spares/flow/settings.tcl,$<,estimate,-)
+
+$(HOLD_BUILD)/spares_final/summary.txt: $(SPARES_FLOW)/final.odb $(HOLD_INPUTS) spares/flow/settings.tcl
+	$(call hold_dump,spares_final,spares/flow/settings.tcl,$<,extract,-)
+
+runs/spares_hold_tables.rst: $(foreach view,recovery_cts recovery_final spares_cts spares_final,$(HOLD_BUILD)/$(view)/summary.txt) \
+        scripts/hold_account.py scripts/area_account.py
+	python3 scripts/hold_account.py --compare "release 1.2, clock tree, estimated wires=$(HOLD_BUILD)/recovery_cts" \
+	    "release 1.3, clock tree, estimated wires=$(HOLD_BUILD)/spares_cts" \
+	    "release 1.2, routed, extracted=$(HOLD_BUILD)/recovery_final" \
+	    "release 1.3, routed, extracted=$(HOLD_BUILD)/spares_final" > $@.new
+	@mv $@.new $@
+
+.PHONY: hold-spares
+hold-spares: runs/spares_hold_tables.rst

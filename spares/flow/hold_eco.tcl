@@ -1,4 +1,5 @@
-# Hold ECO on the routed database: endpoints under the margin on extracted wires get hold buffers
+# Timing ECO on the routed database, on sign-off's parasitics: setup kept at its target, and
+# endpoints under the hold margin get hold buffers
 
 source spares/flow/settings.tcl
 read_db $build_dir/route.odb
@@ -31,6 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Setup at SS must keep 45 ps by sign-off. The trees of release 1.3 put about 36 ps of skew on the
+# retry queue's row search, which left it near 41 ps once routed, so the repair aims at 50 ps on
+# sign-off's parasitics, with 5 ps in hand for the rerouted nets.
+set eco_setup_margin 50
+repair_timing -setup -setup_margin $eco_setup_margin
+
 # Detailed routing of the new buffers' nets can cost an endpoint a fraction of a picosecond, so
 # the repair aims 1 ps past the margin.
 repair_timing -hold -hold_margin [expr {$eco_hold_margin + 1}] {*}$hold_repair_options
