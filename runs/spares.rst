@@ -1,0 +1,91 @@
+Release 1.3 layout: spare cells
+===============================
+
+Release 1.3 lays out the compact netlist of release 1.1 again, from its placed database, with the
+spare, clock-tree, route, timing ECO and finish stages of ``spares/flow`` (kvu_engine plan, section
+Spare cells), and is signed off as ``kvu_engine-spares``. Synthesis, floorplan, grid, scan
+insertion and placement are release 1.1's, so the outline, pins, pin order and SRAM places are
+unchanged, which ``make spares-checks`` confirms against release 1.1's DEF.
+
+===========  ===============================================  ==========  =======  =======  ==========  ========  ========
+Run          Change                                           Stage       Chain    Scan     Hold        Setup SS  Hold FF
+                                                                          wire mm  hops in  buffers     ps        ps
+                                                                                   need
+===========  ===============================================  ==========  =======  =======  ==========  ========  ========
+release 1.2  bands of 5 ps, no spares                         clock tree  127.5    75       1,005       +40.5     +5.3
+bands5       spares (plain flops), bands of 5 ps              clock tree  125.7    102      588         +26.6     +5.2
+bands15      spares (plain flops), bands of 15 ps             clock tree  122.8    156      679         +44.5     +5.1
+walk 1       spares (plain flops), first walk                 clock tree  85.4     372      907         +35.3     +1.8
+build 1      walk 1, hold ECO on sign-off's parasitics        GDS         85.4     372      1,380       +67.0     +5.8
+walk 2       spares (scan flops, 6 um from blockages),        clock tree  87.0     257      808         +24.7     +5.0
+             second walk
+build 2      walk 2, timing ECO on sign-off's parasitics      GDS         87.0     257      1,322       +50.8     +5.6
+===========  ===============================================  ==========  =======  =======  ==========  ========  ========
+
+Chain wire is the sum of the distances between consecutive flops, and hops in need are the scan
+hops between leaves under the 5 ps hold margin before the clock-tree stage's hold repair. Setup and
+hold are the flow's own figures, on placement estimates at the clock tree and on the flow's
+extraction at GDS, both modes. Hold buffers are the cells that a hold repair added (named ``hold``
+and a number). Trials ran from the stage that changed in scratch folders, from release 1.1's
+placed database. Build 2 is the release 1.3 database.
+
+Spare cells
+-----------
+
+``spares/flow/spares.tcl`` puts 206 modules of 14 cells into the placed database, 2,884 cells and
+372.4 um2 (2.1% of release 1.2's standard-cell area), with every other cell locked, and marks them
+fixed. Their largest legalization move was 5.1 um. Every later stage reports the same count, and the
+own check on the final DEF passes::
+
+    PASS spares: 206 modules of 14 cells as planned, fixed, inputs tied low, outputs open, every
+    cell within 25.94 um (BUFx4_ASAP7_75t_R) of 99055 row points, limit 26 um
+
+The far points lie in the channel between the staging SRAM banks, as the plan states. The check fails on a copy of the DEF with one spare removed and on one with a spare inverter's
+output joined to a signal net (``make spares-check-fault``). The spare list, with each cell's
+master, place and tie cell, is ``runs/spare_list.csv`` and the map
+``doc/images/kvu_engine_spares_map.png`` (both by ``make spares-report`` from the final DEF).
+
+The first spares had plain DFFHQNx1 flops, and two modules by the north mouth of the tag pair were
+legalized partly into its soft blockage (design review, P3 and P9). From walk 2 on the spare flops
+are SDFHx1 with every input tied low, anchors keep 6 um from every blockage, and the stage stops if
+a spare overlaps one.
+
+Sign-off's early run on the first placed spares passed ``constrained`` with the spare flops'
+clocks tied low, and its ``structure``, ``equiv`` and ``rtl`` checks on build 1's routed DEF
+passed with the spares in (``--only structure,equiv,rtl``). No entry was needed for them.
+
+S1: chain order
+---------------
+
+Release 1.2's bands of 5 ps are the first attempt. Widening them to 15 ps, the second, saved only
+2.9 mm: most of the chain wire lies in the 20 um columns that each band's leaves run in, not in
+the number of passes over a strip, and the wider bands put 54 more hops under the margin. The
+walk, the third, goes from leaf to leaf to the nearest leaf clocked no more than 5 ps later. The
+first walk took the nearest leaf when none within 15 um was safe, and appended the tail leaf
+wherever it was. That gave 85.4 mm but 372 hops in need, and a hop from a leaf to one 35 ps later
+in the same place (design review, P1 and P2). The second walk widens the search to 30 and 60 um
+before it takes the least late leaf within 15 um, and walks to the three leaves nearest the mean
+last. It keeps 87.0 mm against release 1.2's 127.5 mm (release 1.1: 65.9 mm), with 257 hops in
+need and 808 hold buffers at the clock-tree stage.
+
+S2: hold and setup on sign-off's parasitics
+-------------------------------------------
+
+The route stage writes the routed DEF, and ``make spares`` runs sign-off's parasitics group on it
+(``signoff run signoff/kvu_engine_spares.toml --only parasitics -D layout=.../route.def``, about 14
+minutes, most of it timing that is not read). ``spares/flow/hold_eco.tcl`` reads that SPEF into the
+routed database for all four scenes, since sign-off extracts every corner with the same rules and
+the three files are equal (the stage checks it). On release 1.2's final database, sign-off's SPEF
+read that way gave hold at FF +3.8 ps, against sign-off's +3.85 ps, where the flow's own extraction
+gave +5.3 ps.
+
+In build 2, sign-off's parasitics read setup at SS +41.5 ps and hold at FF -0.0 ps before the ECO::
+
+    func_ss   setup WNS     41.5 TNS        0.0   hold WNS     16.3 TNS        0.0
+    func_ff   setup WNS    275.4 TNS        0.0   hold WNS     -0.0 TNS       -0.0
+
+The late path is the retry queue's row search (``u_lookup.u_retry.released_row[0]`` to
+``next_row[0]``), whose launch leaf is clocked 36 ps after its capture leaf in this tree. The
+ECO first repairs setup to 50 ps on those parasitics, which took three threshold swaps (61.2 ps),
+then hold to 6 ps, 1 ps past the 5 ps margin: 65 endpoints, 72 buffers, 153 nets routed again,
+and no router violation. Build 1 needed 85 buffers for 90 endpoints.
