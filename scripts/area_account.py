@@ -565,7 +565,9 @@ def hold_analysis(ports, instances, masters):
 
     # Scan hops, back from each scan input through buffers and inverters. Repair has moved some scan
     # inputs onto the inverter that gives a flop's true output to its logic.
-    flops = [name for name, (master, _) in instances.items() if base_name(master).startswith("SDFH")]
+    # Spare flops are on no chain: their scan inputs are tied low until a fix uses them.
+    flops = [name for name, (master, _) in instances.items()
+             if base_name(master).startswith("SDFH") and not name.startswith("spare_")]
 
     def leaf(flop):
         net = instances[flop][1]["CLK"]
