@@ -1246,9 +1246,9 @@ Spares are kept through every later step:
 * Each layout stage writes the spare count into its reports, and an own check reads the final
   DEF (below).
 
-The cost: 1.4% of the free core area of about 26,900 um2, leakage of 2,884 idle RVT cells (a few
-microwatts at TT), no switching, and one short tie net of 32 pins in each module, mostly on M1 and
-M2.
+The cost: 1.4% of the free core area of about 26,900 um2, the leakage of 2,884 idle RVT cells
+(under a microwatt at TT), no switching, and one short tie net of 32 pins in each module, mostly
+on M1 and M2.
 
 Release 1.3 also takes up the two figures that release 1.2 left behind.
 

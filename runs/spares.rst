@@ -89,3 +89,49 @@ The late path is the retry queue's row search (``u_lookup.u_retry.released_row[0
 ECO first repairs setup to 50 ps on those parasitics, which took three threshold swaps (61.2 ps),
 then hold to 6 ps, 1 ps past the 5 ps margin: 65 endpoints, 72 buffers, 153 nets routed again,
 and no router violation. Build 1 needed 85 buffers for 90 endpoints.
+
+Sign-off before the recording run
+---------------------------------
+
+Sign-off's ``power`` and ``slack`` groups ran on build 2 after its hold ECO and before the setup
+repair was added to the ECO (``signoff run signoff/kvu_engine_spares.toml --only power,slack``, 32
+minutes). Every item passed, with setup at SS +51.7 ps, hold +6.1 ps at FF (both modes) and
+95.98 mW on the workload run. Sign-off's own timing read setup at SS 10 ps higher than the flow's
+session that reads sign-off's file for all four scenes (+41.5 ps), while the two agreed on hold. So
+the setup repair of the ECO was not needed by sign-off's figure. It stays, since it costs three
+threshold swaps and the flow's view is the lower one.
+
+Power
+-----
+
+Power on the workload run did not fall. By group of instances (``python3 scripts/power_groups.py
+LABEL=FOLDER ...`` on each sign-off run's ``power/instances.tsv``; the 21 SRAMs' stated 25.2 mW
+come on top of every column):
+
+============================  ===========  ===========  ===========
+Group, mW                     release 1.1  release 1.2  build 2
+============================  ===========  ===========  ===========
+clock leaf buffers            4.453        4.580        4.743
+clock trunk buffers           0.905        0.914        0.881
+clock gates                   0.121        0.121        0.103
+SRAM clock buffers            0.287        0.287        0.262
+port clock buffers            0.056        0.056        0.144
+flops                         12.409       12.424       12.410
+hold buffers                  0.032        0.006        0.007
+spares                        0.000        0.000        0.000
+SRAMs (instances)             48.321       48.315       48.320
+other logic                   3.897        3.965        3.913
+total of the instances        70.480       70.667       70.783
+of it, switching              7.770        7.968        8.010
+============================  ===========  ===========  ===========
+
+The flops' own power, which carries the chain wire that each flop's output drives, moved by 0.015
+mW at most between the three, so the chain wire was not what raised release 1.2's power, as its
+record had supposed. The rise is in the clock. The leaf buffers of release 1.2 drive the same
+3,282 leaf nets as release 1.1's, and switch 0.13 mW more, so their routed wire grew. In build 2
+the tree is a new one, built around the spares, with 3,245 leaves that switch 0.29 mW more than
+release 1.1's, and 45 port clock buffers instead of 22 (485 early port registers on 49 leaves).
+The spares draw under a microwatt in all, since their inputs are tied and they never switch.
+Three chain orders were tried and two of them were signed off for power (release 1.2's bands and
+the walk). Neither went below release 1.1's 95.68 mW, so the target stays missed, and the next
+attempts belong to the clock tree, not to the chains.
