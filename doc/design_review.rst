@@ -687,7 +687,7 @@ It was done after those trials had run and before the first routed build.
      - The repair aims 1 ps past the margin. Sign-off's own ``slack`` on the final database is
        the judge, read before the recording run.
      - Sign-off ``slack``
-     - See runs/spares.rst
+     - Closed: +6.1 ps at FF by sign-off (runs/spares.rst)
    * - P7
      - Nothing checked a moved, resized or connected spare; the stages only count names.
      - serious
