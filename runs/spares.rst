@@ -135,3 +135,34 @@ The spares draw under a microwatt in all, since their inputs are tied and they n
 Three chain orders were tried and two of them were signed off for power (release 1.2's bands and
 the walk). Neither went below release 1.1's 95.68 mW, so the target stays missed, and the next
 attempts belong to the clock tree, not to the chains.
+
+What holds the clock leaf wire
+------------------------------
+
+The leaf nets were measured on each database (``CLOCK_DB=... laypnr`` or the project's
+``PNR_RUN`` on ``scripts/clock_leaf_wire.tcl``): the half-perimeter of each leaf net's pins at the
+clock-tree stage and its routed length at GDS.
+
+=====================================================  ===========  ==============  ==========
+Database                                               Leaf nets    Half-perimeter  Routed
+                                                                    mm              mm
+=====================================================  ===========  ==============  ==========
+release 1.1                                            3,282        30.7            36.1
+release 1.2                                            3,282        45.5            55.5
+bands5 trial (clock tree)                              3,304        31.2            n/a
+build 2, release 1.3                                   3,245        47.5            58.8
+build 2's clock tree with the placement improved       3,245        43.7            n/a
+as above, with power-aware placement                   3,245        38.6            n/a
+=====================================================  ===========  ==============  ==========
+
+The setup repair after the tree places the die again from where its cells stand, which draws each
+flop toward its leaf buffer, and keeps the new placement only where setup does not suffer. In
+release 1.1 and in the bands5 trial it kept it (wire -3.1% and -2.8%), and the leaf nets spanned
+about 31 mm. In release 1.2, in the walks and in build 2 it put the placement back for setup, and
+the flops stayed where the placement before the tree had put them, 45 to 48 mm of leaf span. That,
+not the chain wire, is the 0.13 to 0.29 mW of leaf-buffer power above. Two trials of build 2's
+clock-tree stage with a placement improvement after the repairs (the second also with the place
+and route program's power-aware placement setting, ``tools/README.rst``) brought the span to 43.7
+and 38.6 mm, and the program put its own re-placement back in both. Neither was routed or signed
+off, and neither is built into the flow. A tree stage whose re-placement holds, or a placement of
+the flops toward their leaves before the setup repair, is the next attempt at power.
