@@ -139,8 +139,8 @@ attempts belong to the clock tree, not to the chains.
 What holds the clock leaf wire
 ------------------------------
 
-The leaf nets were measured on each database (``CLOCK_DB=... laypnr`` or the project's
-``PNR_RUN`` on ``scripts/clock_leaf_wire.tcl``): the half-perimeter of each leaf net's pins at the
+The leaf nets were measured on each database by ``scripts/clock_leaf_wire.tcl``, run through the
+project's ``PNR_RUN`` with ``CLOCK_DB`` set: the half-perimeter of each leaf net's pins at the
 clock-tree stage and its routed length at GDS.
 
 =====================================================  ===========  ==============  ==========
