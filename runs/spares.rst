@@ -166,3 +166,41 @@ and route program's power-aware placement setting, ``tools/README.rst``) brought
 and 38.6 mm, and the program put its own re-placement back in both. Neither was routed or signed
 off, and neither is built into the flow. A tree stage whose re-placement holds, or a placement of
 the flops toward their leaves before the setup repair, is the next attempt at power.
+
+Release 1.3 database
+--------------------
+
+The recording run of release 1.3 (runs/release-1.3.rst) rebuilt build 2 from a clean checkout with
+the same DEF checksum (087a3972f8b3f31d602779cceb625b9c) and signed it off. Against release 1.2:
+
+==========================================  =====================  =====================
+Figure (sign-off, unless named)             release 1.2            release 1.3
+==========================================  =====================  =====================
+spare modules / cells / area                none                   206 / 2,884 / 372.4 um2
+hold buffers (scan hops / functional)       1,296 (314 / 982)      1,322 (701 / 621)
+scan chain wire, flop to flop (flow)        127.5 mm               87.0 mm
+setup at SS                                 +80.1 ps               +65.9 ps
+hold (FF, both modes)                       +3.85 ps               +6.08 ps
+power on the workload run (TT)              95.87 mW               95.98 mW
+switching / clock power                     7.97 / 5.96 mW         8.01 / 6.13 mW
+static IR drop, VDD                         1.13%                  1.18%
+placed instances / cell area                107,856 / 17,494 um2   110,448 / 17,810 um2
+wire length / wire capacitance              1.230 m / 237.2 pF     1.201 m / 228.1 pF
+port skew (sign-off; own check at SS)       26.0 ps; 27.7 ps       23.2 ps; 25.3 ps
+router violations, global-route overflow    0, 0                   0, 0
+==========================================  =====================  =====================
+
+Hold buffers are counted by ``make hold-spares`` (``runs/spares_hold_tables.rst``). The walk needs
+more hold buffers on scan hops than the bands, and the port clock buffers of build 2's tree (45,
+for 485 early port registers) leave fewer on the input-port paths (520 against 914). The first
+global route of build 2 left one gcell edge a track over, east of the south mouth of the tag pair
+(146.5, 69.0 um); the repair's incremental route ended without overflow. Setup at SS lost 14 ps on
+release 1.2, all on the retry queue's row search (``runs/spares_paths.txt``), whose launch leaf is
+clocked 36 ps after its capture leaf in the new tree; it stays 21 ps above the 45 ps target. The
+worst paths per mode and corner, the port groups and the IR drop of this run are in
+``runs/spares_paths.txt`` and ``runs/spares_ir.txt`` (``make excerpts-spares``), and the layout
+picture is ``doc/images/kvu_engine_spares_routed.png``.
+
+Not checked: the spares were not used in a trial fix, so the reach of a real fix's nets to them
+and the timing of a spare flop on a leaf rest on the plan's figures. The bands15 trial and the two
+tree trials were judged at the clock-tree stage only.

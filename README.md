@@ -14,9 +14,21 @@ by `make compact-pictures`; its routed layout is `doc/images/kvu_engine_compact_
 Release 1.0's placement is `doc/images/kvu_engine_placed.png`, and release 1.2's routed layout, on the same
 placement, `doc/images/kvu_engine_recovery_routed.png` (`make recovery-pictures`).
 
+**Release 1.3** (`runs/release-1.3.rst`, layout record `runs/spares.rst`) lays out release 1.1's
+compact netlist once more from its placed database, with the same outline, pins and SRAM places,
+and adds 206 spare modules (2,884 cells, 372 um2, about 2% of the standard-cell area) on a regular
+grid, so that a later logic fix can be made in metal alone. It is signed off as `kvu_engine-spares`
+(`make signoff`). The scan chains walk between nearby leaves (87.0 mm of chain wire against
+127.5 mm), and the timing ECO on the routed database reads sign-off's own parasitics, so hold at
+sign-off is +6.08 ps against +3.85 ps. The spare list is `runs/spare_list.csv` and the map
+`doc/images/kvu_engine_spares_map.png`; the routed layout is `doc/images/kvu_engine_spares_routed.png`.
+A clean checkout of commit 26224e7 ended `SIGNOFF PASS kvu_engine-spares: 30 passed` with
+`--record`. RELEASE_SENTENCE Power on the workload run is 95.98 mW, which misses its target of
+below 95.68 mW (below).
+
 **Release 1.2** (`runs/release-1.2.rst`, layout record `runs/recovery.rst`) lays out release 1.1's
 compact netlist again from its placed database, with the same outline, pins and SRAM places, and
-signs it off as `kvu_engine-recovery` (`make signoff`). The hold repair is limited to the endpoints
+signs it off as `kvu_engine-recovery` (`make signoff-recovery`). The hold repair is limited to the endpoints
 under its margin, the scan chains are stitched in bands of 5 ps of clock arrival, and a hold ECO on
 the routed database repairs what detailed routing moved under the margin: 1,296 hold buffers
 against release 1.1's 4,318. A clean checkout of commit 147c891 ended `SIGNOFF PASS
@@ -53,6 +65,28 @@ The specification is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst
 floorplan, clocking, sizes, and the compact engine). `doc/design_review.rst` keeps the review
 tables, and `doc/integration.rst` the notes for the chip that instantiates the block. Release 1.0's
 RTL is frozen as of commit c6cee0d, and the compact RTL (`compact/files.f`) as of commit 4ec0747.
+
+## Release 1.3 against release 1.2
+
+Both columns are sign-off figures of the same RTL and die: release 1.2 from its recording run
+(commit 147c891), release 1.3 from its release run (RELEASE_COMMIT, `runs/release-1.3.rst`). Hold
+buffers are counted as in `runs/hold.rst` (`make hold-spares`).
+
+| Figure | Release 1.2 | Release 1.3 | Target of release 1.3 |
+|---|---|---|---|
+| spare modules / cells / area | none | 206 / 2,884 / 372.4 um2 (2.1%) | about 2% of cell area, all in the final DEF, inputs tied, outputs free: met (own `spares-check`) |
+| hold (FF, both modes) | +3.85 ps | +6.08 ps | at least +5 ps: met |
+| hold buffers (on scan hops / functional) | 1,296 (314 / 982) | 1,322 (701 / 621) | at most 2,400: met |
+| setup at SS | +80.1 ps | +65.9 ps | at least +45 ps: met |
+| power on the workload run (TT) | 95.87 mW | 95.98 mW | below 95.68 mW: missed |
+| switching / clock power | 7.97 / 5.96 mW | 8.01 / 6.13 mW | |
+| scan chain wire (flop to flop) | 127.5 mm | 87.0 mm | |
+| static IR drop, VDD | 1.13% | 1.18% | within 2.5%: met |
+| placed instances / cell area | 107,856 / 17,494 um2 | 110,448 / 17,810 um2 | |
+| wire length / wire capacitance | 1.230 m / 237.2 pF | 1.201 m / 228.1 pF | |
+| port skew (sign-off; own check at SS) | 26.0 ps; 27.7 ps | 23.2 ps; 25.3 ps | within 30 ps: met |
+| die, outline, pins, SRAM places | 48,212 um2 | the same (sign-off `frozen`, own outline check) | unchanged, die at most 49,000 um2: met |
+| netlist against the RTL | proved | proved (5 of 81,584 points by random cycles) | sign-off `rtl`, `equiv`: met |
 
 ## Release 1.2 against release 1.1
 
@@ -186,7 +220,7 @@ Open in release 1.2:
   pending row is written for it.
 - Hold at sign-off is +3.85 ps at FF, against +5.3 ps by the flow. The flow's extraction reads more
   capacitance than sign-off's (`runs/recovery.rst`, R4), which makes its hold figure optimistic; the
-  hold ECO's 5 ps margin covered it here.
+  hold ECO's 5 ps margin covered it here. Release 1.3's ECO reads sign-off's parasitics instead.
 - 914 hold buffers remain on the input-port paths: the compact AXI master registers each read-data
   bit straight from its input buffer. An earlier clock for those registers saved at most 128 buffers
   in a trial and pushed other port registers over the 30 ps bound, so it was not built; the RTL is
@@ -195,11 +229,43 @@ Open in release 1.2:
   sign-off's `clocks` check (design review, D12). Release 1.1's own check still extracts with
   release 1.0's rules.
 - At INFLIGHT_ENTRIES=48 the workload run fails its limit with 117.7 updates per kcycle (release
-  and compact RTL alike), so the interface's range of 32 to 48 holds only at 32; the cause is not
-  traced.
+  and compact RTL alike), so the interface's range of 32 to 48 holds only at 32; traced in release
+  1.3 (below).
 - Mutants 1 and 106 survive with both hazard runs reaching their cases and passing
   (`runs/hazard.rst`). The mixed-phase lookup rate is 534.1 per kcycle against release 1.0's
   551.6; the specification sets no bar for it.
+
+Closed in release 1.3: the plan for the spare cells and its review (doc/plan.rst, section Spare
+cells; doc/design_review.rst, twelve rows), the layout of `spares/flow` with 206 spare modules
+placed before the clock tree and kept fixed and untouched through every repair, the spare list and
+map and the own spare check on the final DEF (`make spares-report`, `make spares-check`, seen to
+fail on a removed spare and on a connected output), the timing ECO on sign-off's own parasitics of
+the routed database (hold at sign-off +6.08 ps), three chain orders (release 1.2's bands, bands of
+15 ps, the walk; 87.0 mm of chain wire), views (`views/spares`, under `rebuilt`), the worst paths
+and IR drop of the new database (`runs/spares_paths.txt`, `runs/spares_ir.txt`), the hold account
+against release 1.2 (`runs/spares_hold_tables.rst`), the cause of the rate loss above 38 in-flight
+entries (`runs/synthesis.rst`, `make bench-compact-trace`; the interface now states 32 to 38), and
+view and stamp files safe for makes run side by side on one build folder (`runs/views.rst`).
+
+Open in release 1.3:
+
+- Power on the workload run is 95.98 mW against the target of below 95.68 mW, after three chain
+  orders; the best signed-off figure is release 1.2's 95.87 mW, without spares. The chain wire was
+  not the cause: the flops' own power, which carries it, moved by 0.015 mW between releases. The
+  clock leaf buffers draw 0.13 to 0.29 mW more than in release 1.1, because the setup repair after
+  the tree put its re-placement back for setup and left the flops 45 to 48 mm of leaf span from
+  their leaf buffers, against 30.7 mm in release 1.1 (`runs/spares.rst`, What holds the clock leaf
+  wire). Sign-off sets no bar on power, so no pending row is written for it.
+- The in-flight table meets the update rate only from 32 to 38 entries: the commit takes the
+  lowest-numbered ready entry, so at 39 and more the top entries starve while the persist queue is
+  full, and the log window then stops new PUTs. The fix (commit by age) is for a later RTL; the
+  compact RTL stays frozen.
+- The spares were not used in a trial fix. The walk judges a hop by the midway arrival at FF only
+  (design review, P10). The ECO reads one parasitics file for all four scenes, which sign-off's
+  equal corner files allow; its setup at SS reads about 10 ps under sign-off's.
+- The input-port hold buffers are 520 (release 1.2: 914), with 45 port clock buffers in the new
+  tree against 22; the cause in the read port's RTL stays. The own port-skew check reads functional
+  mode at SS and FF only.
 
 Known weaknesses of release 1.0: the size stays about 2.5 times the planned 50,000 instances at the
 smallest sizing parameter, the lookup rate meets its bar with no margin, 3,851 scan hops join flops
@@ -228,7 +294,12 @@ and passes, so the script stays as it is.
 | `make checks`, `make eco-checks` | own checks of the frozen and the ECO database |
 | `make equiv`, `make equiv-eco` | equivalence of the placed netlist with the RTL, and of the ECO netlist with the RTL and the frozen netlist |
 | `make early` | early sign-off on the placed design |
-| `make signoff` | release 1.2: the compact database and release 1.2's layout of it to GDS, its views and own checks, and its whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make signoff` | release 1.3: the compact database and release 1.3's layout of it with spare cells to GDS, its views and own checks, and its whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make spares`, `make spares-checks`, `make spares-views` | release 1.3's layout from the compact placement, its own checks and its hand-off views |
+| `make spares-check`, `make spares-check-fault`, `make spares-report` | the own spare check on the final DEF, the same check failing on two broken copies, and the spare list and map |
+| `make hold-spares`, `make excerpts-spares` | the hold account of release 1.3 against release 1.2, and its worst paths and IR drop from its sign-off run (`SPARES_RUN`) |
+| `make bench-compact-trace` | the workload run at another in-flight entry count with counters of where updates wait (`BENCH_ENTRIES`) |
+| `make signoff-recovery` | release 1.2: its database to GDS, its views and own checks, and its whole sign-off run |
 | `make signoff-compact` | release 1.1: the compact database and release 1.0's frozen one to GDS, the compact views and own checks, and the compact whole sign-off run |
 | `make recovery`, `make recovery-checks`, `make recovery-views` | release 1.2's layout from the compact placement, its own checks and its hand-off views |
 | `make hold-recovery` | the hold account of release 1.2's database against release 1.1's (`runs/recovery_hold_tables.rst`) |
