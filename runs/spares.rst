@@ -204,3 +204,8 @@ picture is ``doc/images/kvu_engine_spares_routed.png``.
 Not checked: the spares were not used in a trial fix, so the reach of a real fix's nets to them
 and the timing of a spare flop on a leaf rest on the plan's figures. The bands15 trial and the two
 tree trials were judged at the clock-tree stage only.
+
+The bands5 trial, whose setup repair had kept its re-placement, was taken on to routing as a
+check of that lead. Its route stage stopped on overflow: the repaired netlist's global route left
+3 gcells a track over after the whole route was run again (one at 253.7, 53.6 um, east of the
+staging SRAM banks), so it was neither routed nor signed off.
