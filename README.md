@@ -23,7 +23,10 @@ grid, so that a later logic fix can be made in metal alone. It is signed off as 
 sign-off is +6.08 ps against +3.85 ps. The spare list is `runs/spare_list.csv` and the map
 `doc/images/kvu_engine_spares_map.png`; the routed layout is `doc/images/kvu_engine_spares_routed.png`.
 A clean checkout of commit 26224e7 ended `SIGNOFF PASS kvu_engine-spares: 30 passed` with
-`--record`; its release run with `--release` is recorded in `runs/release-1.3.rst`. Power on the workload run is 95.98 mW, which misses its target of
+`--record`, and a clean checkout of commit 76f68f8, which holds the recorded rows, then ended
+`SIGNOFF PASS kvu_engine-spares: 31 passed` with `make signoff SIGNOFF_ARGS=--release` in 105
+minutes; in the same clone releases 1.2, 1.1 and 1.0 gave their checksums. **Release 1.3 is commit
+76f68f8.** Power on the workload run is 95.98 mW, which misses its target of
 below 95.68 mW (below).
 
 **Release 1.2** (`runs/release-1.2.rst`, layout record `runs/recovery.rst`) lays out release 1.1's
@@ -69,7 +72,7 @@ RTL is frozen as of commit c6cee0d, and the compact RTL (`compact/files.f`) as o
 ## Release 1.3 against release 1.2
 
 Both columns are sign-off figures of the same RTL and die: release 1.2 from its recording run
-(commit 147c891), release 1.3 from its recording run (commit 26224e7, `runs/release-1.3.rst`). Hold
+(commit 147c891), release 1.3 from its release run (commit 76f68f8, `runs/release-1.3.rst`), whose figures equal its recording run's. Hold
 buffers are counted as in `runs/hold.rst` (`make hold-spares`).
 
 | Figure | Release 1.2 | Release 1.3 | Target of release 1.3 |
