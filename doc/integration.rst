@@ -60,9 +60,11 @@ next configuration in brings the loaded frames out in the same order, engine 3
 first. The last two bits of each frame are that engine's error flag and
 ignored flag.
 
-An engine ignores a load while its previous transfer to the core is still
-pending, for example while its core drains behind a ``cpl_tready`` that is
-held low. The host must therefore read every engine's ignored flag after a
+An engine ignores a load only while its previous transfer is still crossing
+to the core (the edges are given in the interface specification, section
+Shift, load and read-back). A load taken while the core drains, for example
+behind a ``cpl_tready`` that is held low, replaces the configuration that waits
+to be applied. The host must still read every engine's ignored flag after a
 load.
 
 Each hop from ``ring_so`` of one engine to ``ring_si`` of the next is a

@@ -169,7 +169,8 @@ keys, and at 40 and 48 it falls to about 117, below the rate. Above 38 the
 table holds more finished PUTs than the persist queue takes (40 write-throughs,
 each kept until its response), and the commit takes the lowest-numbered ready
 entry, so the top entries wait for their commit. A PUT is admitted only while
-no PUT 65 or more log sequence numbers older is in the lookup, so such a
+no PUT 65 or more log sequence numbers older is in the lookup, counted in
+groups of 32 numbers, so a PUT can be passed by up to 95 newer ones. Such a
 waiting PUT stops all new PUTs until the lookup has drained.
 
 The AXI4 master has no lock, cache, protection, QoS, region or user signals.
@@ -411,7 +412,7 @@ units, and it takes them when its header is accepted, in arrival order:
 1. If (tail mod 128) + n > 128, the tail first moves up to the next multiple of
    128, so that the record does not cross 4 KB.
 2. If tail + n > ``log_limit``/32, the PUT completes FULL from ingress and the
-   tail does not move.
+   tail keeps its value from before step 1.
 3. Otherwise the record pointer is the tail, and the tail grows by n.
 
 For example, with the tail at 2170 (122 above a multiple of 128), a 128-byte
@@ -423,7 +424,10 @@ The log is closed after a core reset and while ``log_base`` is zero or at or
 above 2^45, because a pointer holds 40 bits of 32-byte units. A closed log
 rejects every PUT at ingress with FULL. A ring load with a usable ``log_base``
 opens the log with the tail at ``log_base``/32 when its log bounds differ from
-the applied ones or when the log is closed. A load with unchanged bounds on an
+the applied ones or when the log is closed. The ``log_base`` and ``log_limit``
+fields are compared as loaded, all 48 bits, so a load that changes only bits
+that are otherwise ignored (the low five bits of ``log_base``, or a
+``log_limit`` above 2^45) also restarts the tail. A load with unchanged bounds on an
 open log keeps the tail. A ``log_limit`` above 2^45 is taken as 2^45.
 
 The host must follow two rules about the log region:
@@ -635,7 +639,7 @@ back at the same time.
 
 A transfer is pending from the load, or from the core's request for the held
 configuration after a core reset, until the core's acknowledge has returned.
-A load within four ``ring_clk`` edges of the last load taken is always ignored,
+A load at any of the four ``ring_clk`` edges after a load that was taken is always ignored,
 and a load ten or more edges later is always taken while the core is out of
 reset. An error becomes visible in bit 222 of a load made at the third
 ``ring_clk`` edge or later after the ERROR completion leaves.
@@ -648,7 +652,9 @@ through two-flop synchronizers, and they do not change until the acknowledge
 returns. The core copies them into a shadow as soon as it sees the request, and
 a later transfer replaces a shadow that is not yet applied. The core then drops
 ``req_tready``, drains, applies the shadow, clears every cache tag in 256
-cycles and raises ``req_tready`` again. Draining ends when no request is left
+cycles and raises ``req_tready`` again. While it drains, ``req_tready`` still
+rises to take the remaining value beats of a PUT whose header was accepted
+before the load, and for nothing else. Draining ends when no request is left
 in the engine, every write is answered and every completion has left, so a
 receiver that holds ``cpl_tready`` low holds the load back.
 
