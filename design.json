@@ -79,7 +79,12 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=latency",
-      "+test=model"
+      "+test=model",
+      "+test=load_edge",
+      "+test=delete_stream",
+      "+test=set_fill",
+      "+test=ring_error",
+      "+test=write_stall"
     ]
   },
   "spec": "doc/interface.rst",

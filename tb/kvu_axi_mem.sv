@@ -77,6 +77,7 @@ module kvu_axi_mem
   int unsigned r_valid_percent = 100;
   int unsigned jitter = 0;
   bit interleave = 0;
+  int read_latency = READ_LATENCY;
   int unsigned error_percent[4] = '{0, 0, 0, 0};
   int error_countdown[4] = '{-1, -1, -1, -1};
   // After a countdown failure, the next failure comes this many accesses later (0 for none)
@@ -279,7 +280,7 @@ module kvu_axi_mem
 
     // Read data is taken now, so a read never sees a write that is not yet answered
     for (int beat = 0; beat <= int'(arlen); beat++) access.data.push_back(peek(araddr + 48'(32 * beat)));
-    access.due = jittered(cycle + READ_LATENCY);
+    access.due = jittered(cycle + read_latency);
     if (access.due <= last_read_due[arid]) access.due = last_read_due[arid] + 1;
     last_read_due[arid] = access.due;
     read_queue.push_back(access);

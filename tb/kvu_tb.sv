@@ -225,6 +225,7 @@ module kvu_tb;
   logic [47:0] failed_write_address[$];
   logic [63:0] failed_write_word[$];
   completion_t completed[logic [15:0]];
+  longint completed_cycle[logic [15:0]];
   logic [39:0] skipped_pointers[$];
   bit retry_limit_allowed = 0;
   logic [15:0] next_tag = 16'd1;
@@ -393,6 +394,7 @@ module kvu_tb;
     end
 
     completed[got.tag] = got;
+    completed_cycle[got.tag] = cycle;
     status_count[got.status[2:0]]++;
     phase_cycle.push_back(cycle);
     phase_opcode.push_back(request.opcode);
@@ -1972,6 +1974,320 @@ module kvu_tb;
     replay_write_error_get();
   endtask
 
+  // Ring load racing a request. Every AXI access until req_tready rises after the load must lie in
+  // the table or log of the configuration the load replaces.
+  bit region_watch = 0;
+  ring_config_t region_config;
+  bit tready_watch = 0;
+  longint tready_fall = 0;
+  longint tready_rise = 0;
+
+  function bit in_config_regions(ring_config_t configuration, logic [47:0] first, logic [47:0] final_byte);
+    logic [47:0] table_low;
+    logic [47:0] table_high;
+    table_low = bucket_address(configuration, '0);
+    table_high = table_low + (48'd64 << ((configuration.table_bits > 34) ? 34 : configuration.table_bits));
+    if (first >= table_low && final_byte < table_high) return 1;
+    return first >= configuration.log_base && final_byte < configuration.log_limit;
+  endfunction
+
+  function logic [47:0] last_byte(logic [47:0] address, logic [7:0] length, logic [2:0] size);
+    return address + ((48'(length) + 48'd1) << size) - 48'd1;
+  endfunction
+
+  // The run ends at the first stray access, because the engine has then mixed the two
+  // configurations and the RTL's own assertions stop the simulator soon after.
+  always @(posedge clk) begin
+    if (rst_n && region_watch) begin
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 &&
+          !in_config_regions(region_config, m_axi_araddr, last_byte(m_axi_araddr, m_axi_arlen, m_axi_arsize))) begin
+        fail($sformatf("read at %h (len %0d) outside table %h and log %h of the configuration in force",
+                       m_axi_araddr, m_axi_arlen, bucket_address(region_config, '0), region_config.log_base));
+        finish_bench();
+      end
+      if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1 &&
+          !in_config_regions(region_config, m_axi_awaddr, last_byte(m_axi_awaddr, m_axi_awlen, m_axi_awsize))) begin
+        fail($sformatf("write at %h (id %0d) outside table %h and log %h of the configuration in force",
+                       m_axi_awaddr, m_axi_awid, bucket_address(region_config, '0), region_config.log_base));
+        finish_bench();
+      end
+    end
+    if (rst_n && tready_watch) begin
+      if (tready_fall == 0 && req_tready !== 1'b1) tready_fall = cycle;
+      else if (tready_fall != 0 && tready_rise == 0 && req_tready === 1'b1) tready_rise = cycle;
+    end
+  end
+
+  // Index of the clk edge at time now counted from a ring_clk edge: 1 for the first clk edge after
+  // it, 0 for the last one at or before it
+  function int clk_edge_index(realtime reference, realtime now);
+    return int'($ceil((now - reference) / period_ns));
+  endfunction
+
+  function realtime cycle_time(longint edge_cycle);
+    return (real'(edge_cycle) + 0.5) * period_ns;
+  endfunction
+
+  function string opcode_name(logic [3:0] opcode);
+    case (opcode)
+      OP_GET: return "GET";
+      OP_PUT: return "PUT";
+      OP_DELETE: return "DELETE";
+      default: return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  // Load the next configuration at a ring_clk edge and have the request accepted at the given clk
+  // edge after it. The model switches when req_tready is first seen low.
+  task automatic load_during_request(ring_config_t next, kvu_request request, int accept_edge);
+    realtime load_time;
+    $display("load_edge: %s of bucket %0h to be accepted at clk edge %0d after the load edge",
+             opcode_name(request.opcode), bucket_of(request.key), accept_edge);
+    region_config = model.configuration;
+    region_watch = 1;
+    tready_fall = 0;
+    tready_rise = 0;
+    ring_align();
+    ring_shift({2'b00, next});
+    ring_si = 1'b0;
+    ring_load = 1'b1;
+    load_time = $realtime + ring_period_ns / 2.0;
+    tready_watch = 1;
+
+    // The driver presents a queued request at the next clk edge
+    do @(posedge clk); while (clk_edge_index(load_time, $realtime) < accept_edge - 2);
+    #(period_ns * 0.25);
+    send(request);
+    @(negedge ring_clk);
+    ring_load = 1'b0;
+
+    // Model and address check follow the load
+    while (tready_fall == 0) @(posedge clk);
+    #(period_ns * 0.25);
+    model.apply_load(next);
+    while (tready_rise == 0) @(posedge clk);
+    tready_watch = 0;
+    region_config = next;
+    add_regions(next);
+    wait_idle();
+    region_watch = 0;
+
+    $display("load_edge: %s accepted at clk edge %0d after the load edge, req_tready low from edge %0d to %0d, %s",
+             opcode_name(request.opcode), clk_edge_index(load_time, cycle_time(request.arrival_cycle)),
+             clk_edge_index(load_time, cycle_time(tready_fall)), clk_edge_index(load_time, cycle_time(tready_rise)),
+             completed.exists(request.tag) ? status_name(completed[request.tag].status) : "open");
+    if (request.arrival_cycle < tready_fall && completed_cycle[request.tag] >= tready_rise)
+      fail($sformatf("tag %04h accepted before req_tready fell for the load completed after it rose again",
+                     request.tag));
+  endtask
+
+  // GET, PUT and DELETE of a key placed in the old table, accepted one to five clk edges after the load
+  task automatic test_load_edge();
+    ring_config_t current;
+    ring_config_t next;
+    logic [127:0] key;
+    logic [3:0] opcodes[3] = '{OP_GET, OP_PUT, OP_DELETE};
+    int step;
+    current = make_config(10, TABLE_BASE, LOG_BASE, LOG_BYTES, 15);
+    configure(current);
+    step = 0;
+    foreach (opcodes[kind]) begin
+      for (int accept_edge = 1; accept_edge <= 5; accept_edge++) begin
+        step++;
+        next = make_config(10, TABLE_BASE + 48'(step) * 48'h0100_0000, LOG_BASE + 48'(step) * 48'h0100_0000,
+                           LOG_BYTES + 48'(step) * 48'h1000, 15);
+        key = random.key();
+        preload_record(key, 3, 40'((current.log_limit - 48'd32) >> 5));
+        load_during_request(next, new_request(opcodes[kind], key, (opcodes[kind] == OP_PUT) ? 32 : 0, 0), accept_edge);
+        current = next;
+      end
+    end
+  endtask
+
+  // DELETEs back to back on buckets of their own. Each DELETE needs a fill, a header read and a
+  // write-through, about 360 cycles with this memory, and can queue behind the other 31 entries
+  // and the 40 write-throughs of the persist queue, about 460 cycles more at 40 write-throughs per
+  // 256 cycles. The bound leaves room above that and stays well under the stream's length.
+  localparam longint DELETE_WAIT_BOUND = 2000;
+
+  task automatic test_delete_stream();
+    logic [127:0] keys[$];
+    bit used[logic [33:0]];
+    kvu_request deletes[$];
+    kvu_request request;
+    logic [127:0] key;
+    logic [33:0] bucket;
+    longint waited;
+    longint longest;
+    int longest_index;
+    configure(make_config(12, TABLE_BASE, LOG_BASE, LOG_BYTES, 15));
+    while (keys.size() < 600) begin
+      key = random.key();
+      bucket = bucket_of(key);
+      if (used.exists(bucket)) continue;
+      used[bucket] = 1;
+      keys.push_back(key);
+    end
+    foreach (keys[i]) send(new_request(OP_PUT, keys[i], 0, 0));
+    wait_idle();
+
+    foreach (keys[i]) begin
+      request = new_request(OP_DELETE, keys[i], 0, 0);
+      deletes.push_back(request);
+      send(request);
+    end
+    wait_idle();
+    longest = 0;
+    longest_index = 0;
+    foreach (deletes[i]) begin
+      if (!completed_cycle.exists(deletes[i].tag)) continue;
+      waited = completed_cycle[deletes[i].tag] - deletes[i].arrival_cycle;
+      if (waited > longest) begin
+        longest = waited;
+        longest_index = i;
+      end
+    end
+    $display("delete_stream: longest wait %0d cycles, DELETE %0d of %0d, accepted %0d cycles into the stream",
+             longest, longest_index, deletes.size(), deletes[longest_index].arrival_cycle - deletes[0].arrival_cycle);
+    $display("FIGURE delete_wait_longest_cycles %0d", longest);
+    if (longest > DELETE_WAIT_BOUND)
+      fail($sformatf("tag %04h: DELETE completed %0d cycles after its header beat, over %0d",
+                     deletes[longest_index].tag, longest, DELETE_WAIT_BOUND));
+  endtask
+
+  // Four GETs on each of six to eight buckets of one cache set, sent back to back with reads
+  // answered one cycle after their address. Keys are stored in all or every second bucket first,
+  // so the GETs start with two buckets of the set cached. Every GET must complete well within the
+  // bound, which is several times what the rounds need.
+  localparam longint SET_FILL_BOUND = 3000;
+
+  task automatic test_set_fill();
+    ring_config_t configuration;
+    logic [127:0] keys[$];
+    completion_t completion;
+    int bucket_counts[5] = '{6, 7, 8, 6, 8};
+    int store_steps[5] = '{1, 1, 2, 2, 1};
+    int buckets;
+    int set;
+    longint sent;
+    int open_count;
+    int usual_latency;
+    usual_latency = u_mem.read_latency;
+    configuration = make_config(11, TABLE_BASE, LOG_BASE, LOG_BYTES, 255);
+    configure(configuration);
+    for (int round = 0; round < 5; round++) begin
+      buckets = bucket_counts[round];
+      set = 17 + 47 * round;
+      keys.delete();
+      for (int i = 0; i < buckets; i++) keys.push_back(find_key(34'h7ff, 34'(set + 256 * i), 0, 0));
+      for (int i = 0; i < buckets; i += store_steps[round]) run(OP_PUT, keys[i], 32, 0, completion);
+      wait_idle();
+
+      // The last two rounds send the buckets in falling order
+      u_mem.read_latency = 1;
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int i = 0; i < buckets; i++) send(new_request(OP_GET, keys[(round >= 3) ? buckets - 1 - i : i], 0, 0));
+      end
+      sent = cycle;
+      while ((send_queue.size() > 0 || sending || outstanding.size() > 0) && cycle < sent + SET_FILL_BOUND)
+        @(posedge clk);
+      open_count = outstanding.size() + send_queue.size() + int'(sending);
+      if (open_count > 0) begin
+        fail($sformatf("%0d of %0d GETs on %0d buckets of set %0d still open %0d cycles after they were queued",
+                       open_count, 4 * buckets, buckets, set, SET_FILL_BOUND));
+        finish_bench();
+      end else begin
+        $display("set_fill: %0d GETs on %0d buckets of set %0d done in %0d cycles", 4 * buckets, buckets, set,
+                 cycle - sent);
+      end
+      wait_idle();
+      u_mem.read_latency = usual_latency;
+    end
+  endtask
+
+  // The sticky error flag in the first loads after a ring reset. A load at the fourth to ninth
+  // ring_clk edge after the reset takes the default frame, shifted once for each edge past the fourth.
+  task automatic test_ring_error();
+    ring_config_t configuration;
+    logic [RING_BITS-1:0] frame;
+    completion_t completion;
+    configuration = make_config(8, TABLE_BASE, LOG_BASE, LOG_BYTES, 15);
+    configure(configuration);
+    u_mem.error_countdown[ACCESS_FILL] = 0;
+    run(OP_GET, random.key(), 0, 0, completion);
+    expect_status("GET with a failed fill", completion, ST_ERROR);
+
+    for (int load_edge = 4; load_edge <= 9; load_edge++) begin
+      wait_cycles(200 + 100 * (load_edge - 4));
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      model.ring_reset();
+      repeat (5) @(negedge ring_clk);
+      ring_si = 1'b0;
+      ring_load = 1'b0;
+      #(ring_period_ns * 0.2);
+      ring_rst_n = 1'b1;
+      repeat (load_edge - 1) @(negedge ring_clk);
+      ring_load = 1'b1;
+      @(negedge ring_clk);
+      ring_load = 1'b0;
+      frame = {2'b00, default_config()} >> (load_edge - 4);
+      model.apply_load(frame[221:0]);
+      ring_shift({2'b00, configuration});
+      if (ring_readback[221:0] !== frame[221:0] || ring_readback[223] !== 1'b0)
+        fail($sformatf("load at ring_clk edge %0d after the ring reset read back %h", load_edge, ring_readback));
+      if (ring_readback[222] !== 1'b1)
+        fail($sformatf("sticky error flag read back as %b from a load at ring_clk edge %0d after the ring reset",
+                       ring_readback[222], load_edge));
+
+      // The next load restores the configuration and must carry the flag as well
+      ring_load_pulse();
+      model.apply_load(configuration);
+      ring_shift({2'b00, configuration});
+      if (ring_readback[222] !== 1'b1)
+        fail($sformatf("sticky error flag read back as %b from the reload after the ring reset", ring_readback[222]));
+      wait_ready();
+    end
+    run(OP_PUT, random.key(), 64, 0, completion);
+    expect_status("PUT after the ring resets", completion, ST_OK);
+  endtask
+
+  // 128-byte PUTs to new buckets with the write address, then the write data channel held. Value
+  // staging holds 32 values, so at least 32 PUTs must be taken before back-pressure.
+  task automatic write_stall_phase(bit data_channel);
+    int sent_before;
+    int taken;
+    int seen;
+    int quiet;
+    string channel;
+    channel = data_channel ? "wready" : "awready";
+    sent_before = requests_sent;
+    if (data_channel) u_mem.w_ready_percent = 0;
+    else u_mem.aw_ready_percent = 0;
+    for (int i = 0; i < 60; i++) send(new_request(OP_PUT, fresh_key(), 128, 0));
+    seen = requests_sent;
+    quiet = 0;
+    while (quiet < 600) begin
+      @(posedge clk);
+      if (requests_sent != seen) quiet = 0;
+      else quiet++;
+      seen = requests_sent;
+    end
+    taken = requests_sent - sent_before;
+    $display("FIGURE puts_taken_%s_low %0d", channel, taken);
+    if (taken < 32) fail($sformatf("only %0d PUTs of 128 bytes taken with m_axi_%s held low", taken, channel));
+    u_mem.aw_ready_percent = 100;
+    u_mem.w_ready_percent = 100;
+    wait_idle();
+  endtask
+
+  task automatic test_write_stall();
+    configure(make_config(12, TABLE_BASE, LOG_BASE, LOG_BYTES, 15));
+    u_mem.read_latency = 2;
+    write_stall_phase(0);
+    write_stall_phase(1);
+  endtask
+
   // Current record pointer of a key, from the model
   function logic [39:0] completion_pointer(logic [127:0] key);
     logic [33:0] bucket;
@@ -2050,6 +2366,11 @@ module kvu_tb;
       "random": test_random();
       "latency": test_latency();
       "model": test_model();
+      "load_edge": test_load_edge();
+      "delete_stream": test_delete_stream();
+      "set_fill": test_set_fill();
+      "ring_error": test_ring_error();
+      "write_stall": test_write_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
