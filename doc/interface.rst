@@ -162,16 +162,12 @@ flops, so there is no path from an input port to an output port.
 The parameter ``INFLIGHT_ENTRIES`` sets the number of in-flight entries. It
 defaults to 32 and may be set from 32 to 48.
 
-The update rate of section "Latency and throughput" is met from 32 to 38
-entries, with about 146 updates per 1,000 cycles at 36 to 38. At 39 entries the
-admission of PUTs already stalls and the rate is 130 to 145 depending on the
-keys, and at 40 and 48 it falls to about 117, below the rate. Above 38 the
-table holds more finished PUTs than the persist queue takes (40 write-throughs,
-each kept until its response), and the commit takes the lowest-numbered ready
-entry, so the top entries wait for their commit. A PUT is admitted only while
-no PUT 65 or more log sequence numbers older is in the lookup, counted in
-groups of 32 numbers, so a PUT can be passed by up to 95 newer ones. Such a
-waiting PUT stops all new PUTs until the lookup has drained.
+The update rate of section "Latency and throughput" is met from 32 to 48
+entries. The testbench's workload run gives 135.5 updates per 1,000 cycles at
+32 entries, about 146 from 36 entries on, where the persist queue (40
+write-throughs, each kept until its response) sets the limit. A PUT is admitted
+only while no PUT 65 or more log sequence numbers older is in the lookup,
+counted in groups of 32 numbers, so a PUT can be passed by up to 95 newer ones.
 
 The AXI4 master has no lock, cache, protection, QoS, region or user signals.
 Burst type is always INCR. In scan shift both clocks run at 10 ns with

@@ -283,6 +283,15 @@ replacement bit per set that flips at every install. Every install, whether by
 a fill or by a commit to an evicted bucket, marks every entry on that set and
 way as evicted.
 
+A line that a fill has just written is held for its entry until that entry has
+looked it up with a result that is not stale. A fill's first beat takes the
+other way when the replacement bit names a held way, and is dropped when both
+ways of the set are held, so that its entry fills again later. Without this,
+with a memory that answers reads in one cycle, fills to a set of six or more
+busy buckets evict each other's lines before any entry reads its own, and the
+GETs never finish. Commits still install in the way the replacement bit
+names, because each of them ends a request.
+
 Commit
 ~~~~~~
 
@@ -297,6 +306,11 @@ This is the word-valid scheme of "Evaluating ASIC Memory Trade-offs", section
 "The effect of cache architecture", which writes one word without filling the
 line. The lock is released the cycle after the commit, and the
 write-through goes to the persist queue.
+
+Finished entries are taken in round-robin order, starting above the entry
+taken last. With the lowest-numbered entry first, entries that finish again
+while the persist queue is full keep winning, and a higher entry waits for as
+long as their stream lasts.
 
 Because a commit waits for the previous write-through of its bucket to be
 answered, updates of one bucket commit at most once per write-through latency
@@ -328,8 +342,10 @@ lookup or header read it has in flight is taken as void.
 Log status
 ~~~~~~~~~~
 
-The log writer issues log writes in sequence order (ID 62) from an 8-deep
-descriptor queue, fed once a PUT's last beat is staged and counted. Its status
+The log writer issues log writes in sequence order (ID 62) from a 32-deep
+descriptor queue, fed once a PUT's last beat is staged and counted. The queue
+has one place for each staging slot, so a stalled write channel holds requests
+back only once staging is full. Its status
 gives, for a sequence number, whether the write is done and whether it failed
 or was skipped as malformed. Sequence numbers are 8 bits wide, and a PUT's log
 is finished when ``(log_done_seq - log_seq) mod 256`` is 1 to 127.
@@ -386,7 +402,9 @@ configuration crosses from ``ring_clk`` to ``clk`` by a four-phase request and
 acknowledge through ``kvu_sync`` flops, with the data held still until the
 acknowledge returns. The core samples the held data only after it has seen
 the synchronized request, so the data bus needs no synchronizer. The
-constraints bound every crossing path by one core period.
+constraints bound every crossing path by one core period. The synchronizer of
+the sticky error flag has no reset, so that the first load after a ring reset
+already reads the core's flag.
 
 The first transfer the core takes after its own reset is applied as a refresh,
 even when the ring raised it for a load. A load acknowledged just before the
@@ -595,6 +613,10 @@ section Size, and above the 25,300 that this plan first estimated. Against that
 estimate the largest differences are the persist queue (6,589 against 4,980),
 the retry queue with its holding queue (1,477 against 480) and the stage-5 and
 stage-6 registers of slot select (982 against 340).
+
+The log writer's descriptor queue has since grown from 8 to 32 entries (Log
+status above). Synthesis of the release RTL now gives 36,305 flops, 7,519 of
+them in the log writer.
 
 Instances and ``INFLIGHT_ENTRIES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1001,7 +1023,7 @@ one admitted (Log status above), and at most four more wait between ingress and 
 newest number is at most 100 ahead and no later number that shares the index has been written.
 The open records span at most 127 numbers, which also keeps their indices apart.
 
-The log writer's descriptor keys (8 x 128) stay. Its header beat could read the key from the PUT's
+The log writer's descriptor keys (32 x 128) stay. Its header beat could read the key from the PUT's
 row once the PUT has passed stage 6, but that puts the log write behind the lookup, adds a third
 reader of the retry SRAM and would have to be shown free of deadlock with the entry wait list.
 

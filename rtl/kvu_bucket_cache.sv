@@ -1,7 +1,8 @@
 // Bucket cache: stage-3 port to the 18 cache SRAMs and the stage-4 registers beside them.
 // The arbiter's winner is registered into per-row address, control and write-data flops,
 // so the SRAMs see a flop-driven access in stage 3 and their read data is registered in
-// stage 4. Installs choose their way here (present way, else the set's replacement bit),
+// stage 4. Installs choose their way here (present way, else the set's replacement bit, with
+// fills kept off lines that other fills have just written),
 // and every write reports its set and any rewritten tag ways from a stage-3 register.
 module kvu_bucket_cache
   import kvu_pkg::*;
@@ -31,6 +32,7 @@ module kvu_bucket_cache
   input  logic fill_present,
   input  logic fill_way,
   input  logic [3:0][63:0] fill_slots,
+  input  logic [1:0] fill_held_ways,
   input  logic [SET_BITS-1:0] invalidate_set,
   input  logic [BUCKET_BITS-1:0] commit_bucket,
   input  logic [2:0] commit_position,
@@ -135,8 +137,24 @@ module kvu_bucket_cache
   // Install way
   assign install_present = grant_fill ? fill_present : commit_present;
   assign install_way_known = grant_fill ? fill_way : commit_way;
-  assign install_way = install_present ? install_way_known : replace_way[op_set];
-  assign fill_writes = grant_fill && fill_write;
+  // A fill also keeps off the way that the previous cycle's first fill beat has just written
+  logic [1:0] held_ways;
+  logic replace_pick;
+  logic fill_blocked;
+
+  always_comb begin
+    held_ways = fill_held_ways;
+    if (s_fill && s_fill_first && s_fill_written && s_fill_entry != fill_entry
+        && s_write_set == fill_bucket[SET_BITS-1:0]) begin
+      held_ways[s_fill_way] = 1'b1;
+    end
+  end
+
+  assign replace_pick = (grant_fill && held_ways[replace_way[op_set]]) ? !replace_way[op_set]
+      : replace_way[op_set];
+  assign install_way = install_present ? install_way_known : replace_pick;
+  assign fill_blocked = fill_first && !fill_present && held_ways == 2'b11;
+  assign fill_writes = grant_fill && fill_write && !fill_blocked;
   assign tag_install = fill_writes || (grant_commit && !commit_present);
   assign install = (fill_writes && fill_first) || (grant_commit && !commit_present);
   assign fill_half = fill_first ? 8'h0F : 8'hF0;

@@ -118,6 +118,31 @@ module kvu_commit
   assign marker_push = phase == PH_READY && !aborted && !final_write && persist_space;
   assign pushed = marker_push || (phase == PH_READY && !aborted && final_write && commit_grant);
 
+  // Round-robin pick
+  // The search starts above the last entry taken. A fixed order would let low entries that
+  // refill while the persist queue is full keep a high entry waiting for as long as they last.
+  logic [INFLIGHT_ENTRIES-1:0] above_pick;
+  logic [INFLIGHT_ENTRIES-1:0] ready_above;
+  logic [ENTRY_BITS-1:0] next_pick;
+
+  always_comb begin
+    for (int entry = 0; entry < INFLIGHT_ENTRIES; entry++) begin
+      above_pick[entry] = ENTRY_BITS'(entry) > pick;
+    end
+    ready_above = ready_vector & above_pick;
+    next_pick = '0;
+    for (int entry = INFLIGHT_ENTRIES - 1; entry >= 0; entry--) begin
+      if (ready_vector[entry]) begin
+        next_pick = ENTRY_BITS'(entry);
+      end
+    end
+    for (int entry = INFLIGHT_ENTRIES - 1; entry >= 0; entry--) begin
+      if (ready_above[entry]) begin
+        next_pick = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
   // Phase
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -128,11 +153,7 @@ module kvu_commit
         PH_IDLE: begin
           if (ready_vector != '0 && !restart_valid) begin
             phase <= PH_LOAD;
-          end
-          for (int entry = INFLIGHT_ENTRIES - 1; entry >= 0; entry--) begin
-            if (ready_vector[entry]) begin
-              pick <= ENTRY_BITS'(entry);
-            end
+            pick <= next_pick;
           end
         end
         PH_LOAD: phase <= PH_QUERY;

@@ -46,9 +46,11 @@ module kvu_config_ring
     .sync_out(refresh_seen)
   );
 
+  // The error flag's synchronizer ignores the ring reset, so the first load after a ring
+  // reset already carries the core's flag.
   kvu_sync u_error_sync (
     .clk     (ring_clk),
-    .rst     (ring_rst),
+    .rst     (1'b0),
     .async_in(sticky_error),
     .sync_out(error_seen)
   );

@@ -81,6 +81,8 @@ module kvu_inflight_table
   output logic install_fill_ok,
   output logic install_present,
   output logic install_way,
+  input  logic [SET_BITS-1:0] install_set,
+  output logic [1:0] install_held_ways,
   input  logic s_fill,
   input  logic s_fill_first,
   input  logic s_fill_written,
@@ -165,6 +167,7 @@ module kvu_inflight_table
   logic [INFLIGHT_ENTRIES-1:0] log_done;
   logic [INFLIGHT_ENTRIES-1:0] fill_ok;
   logic [INFLIGHT_ENTRIES-1:0] fill_failed;
+  logic [INFLIGHT_ENTRIES-1:0] fresh;
   logic [INFLIGHT_ENTRIES-1:0] commit_blocked;
   logic [INFLIGHT_ENTRIES-1:0] void_result;
 
@@ -522,6 +525,35 @@ module kvu_inflight_table
   assign install_fill_ok = fill_ok[install_entry];
   assign install_present = present[install_entry];
   assign install_way = way[install_entry];
+
+  // Fresh lines
+  // A line that a fill has just written stays out of reach of other fills until its entry
+  // has looked it up without a stale result. Otherwise fills of one set can keep evicting
+  // each other's lines before any entry reads its own, and no request finishes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh <= '0;
+    end else begin
+      for (int entry = 0; entry < INFLIGHT_ENTRIES; entry++) begin
+        if (allocate_hit[entry] || handover_hit[entry] || release_hit[entry]
+            || (update_hit[entry] && !d_retries_load)) begin
+          fresh[entry] <= 1'b0;
+        end else if (fill_first_hit[entry] && s_fill_written) begin
+          fresh[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    install_held_ways = 2'b00;
+    for (int entry = 0; entry < INFLIGHT_ENTRIES; entry++) begin
+      if (fresh[entry] && present[entry] && install_entry != ENTRY_BITS'(entry)
+          && stored[entry].bucket[SET_BITS-1:0] == install_set) begin
+        install_held_ways[way[entry]] = 1'b1;
+      end
+    end
+  end
 
   // Key check port
   assign key_value = stored[key_entry].key;

@@ -54,7 +54,8 @@ module kvu_log_writer
   output logic idle
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 32;
+  localparam int PTR_BITS = $clog2(QUEUE_DEPTH);
   localparam int SEQ_COUNT = 1 << SEQ_BITS;
 
   typedef struct packed {
@@ -70,15 +71,15 @@ module kvu_log_writer
   // descriptor queue
   descriptor_t queue [QUEUE_DEPTH];
   descriptor_t push_word;
-  logic [2:0] write_ptr;
-  logic [2:0] address_ptr;
-  logic [2:0] head_ptr;
-  logic [3:0] count;
-  logic [3:0] address_count;
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] address_ptr;
+  logic [PTR_BITS-1:0] head_ptr;
+  logic [PTR_BITS:0] count;
+  logic [PTR_BITS:0] address_count;
   logic push;
   logic pop;
 
-  assign desc_ready = (count != 4'(QUEUE_DEPTH));
+  assign desc_ready = (count != (PTR_BITS + 1)'(QUEUE_DEPTH));
   assign push = desc_valid && desc_ready;
   assign push_word = '{
     malformed: desc_malformed,
@@ -96,7 +97,7 @@ module kvu_log_writer
 
     kvu_clock_gate u_gate (
       .clk        (clk),
-      .enable     (push && write_ptr == 3'(entry)),
+      .enable     (push && write_ptr == PTR_BITS'(entry)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -135,9 +136,9 @@ module kvu_log_writer
   logic issued_valid;
   logic issued_header;
   logic issued_last;
-  logic [2:0] issued_entry;
+  logic [PTR_BITS-1:0] issued_entry;
 
-  assign head_ready = (address_count != 4'd0);
+  assign head_ready = (address_count != '0);
   assign head_skip = head_ready && queue[head_ptr].malformed;
   assign produce_room = ({1'b0, buffer_free} + {2'd0, buffer_pop}) > {2'd0, issued_valid};
   assign produce_header = head_ready && !queue[head_ptr].malformed && produce_room && (beat_index == 3'd0);
@@ -183,16 +184,16 @@ module kvu_log_writer
       address_count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 3'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (address_advance) begin
-        address_ptr <= address_ptr + 3'd1;
+        address_ptr <= address_ptr + 1'b1;
       end
       if (pop) begin
-        head_ptr <= head_ptr + 3'd1;
+        head_ptr <= head_ptr + 1'b1;
       end
-      count <= count + {3'd0, push} - {3'd0, pop};
-      address_count <= address_count + {3'd0, address_advance} - {3'd0, pop};
+      count <= count + (PTR_BITS + 1)'(push) - (PTR_BITS + 1)'(pop);
+      address_count <= address_count + (PTR_BITS + 1)'(address_advance) - (PTR_BITS + 1)'(pop);
     end
   end
 
@@ -280,6 +281,6 @@ module kvu_log_writer
     log_query_status <= {status_error[log_query_seq], status_malformed[log_query_seq]};
   end
 
-  assign idle = (count == 4'd0) && !issued_valid && !buffer_not_empty && !open_records;
+  assign idle = (count == '0) && !issued_valid && !buffer_not_empty && !open_records;
 
 endmodule

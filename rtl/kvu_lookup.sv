@@ -192,6 +192,7 @@ module kvu_lookup
   logic fill_first;
   logic fill_write;
   logic fill_error;
+  logic [1:0] fill_held_ways;
   logic [BUCKET_BITS-1:0] fill_bucket;
   logic fill_present;
   logic fill_way;
@@ -309,6 +310,7 @@ module kvu_lookup
     .fill_present       (fill_present),
     .fill_way           (fill_way),
     .fill_slots         (fill_slots),
+    .fill_held_ways     (fill_held_ways),
     .invalidate_set     (invalidate_set),
     .commit_bucket      (commit_bucket),
     .commit_position    (commit_position),
@@ -469,6 +471,8 @@ module kvu_lookup
     .install_fill_ok    (install_fill_ok),
     .install_present    (install_present),
     .install_way        (install_way),
+    .install_set        (fill_bucket[SET_BITS-1:0]),
+    .install_held_ways  (fill_held_ways),
     .s_fill             (s_fill),
     .s_fill_first       (s_fill_first),
     .s_fill_written     (s_fill_written),
@@ -719,7 +723,7 @@ module kvu_lookup
     end else begin
       wake_event <= write_retired;
       error_event <= (s_fill && s_fill_error) || key_error_event || persist_error_event;
-      lookup_idle <= !s_valid && !r_lookup_valid && !c_valid && !d_valid && !table_busy
+      lookup_idle <= !new_valid && !s_valid && !r_lookup_valid && !c_valid && !d_valid && !table_busy
           && retry_empty && persist_empty && !commit_busy && !fill_request;
     end
   end
