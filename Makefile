@@ -19,7 +19,11 @@ include scripts/compare.mk
 -include model/murphi/model.mk
 
 BENCH_BUILD = build/bench
-RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+# The design's runs, then the further runs of signoff/kvu_engine_runs.toml
+RUNS = $(shell python3 -c 'import json, tomllib; \
+    design = json.load(open("design.json"))["bench"]["plusargs"]; \
+    more = [a for b in tomllib.load(open("signoff/kvu_engine_runs.toml", "rb"))["extra_bench"] for a in b["plusargs"]]; \
+    print(" ".join(a.replace(" ", ",") for a in design + more))')
 
 .PHONY: help
 help:

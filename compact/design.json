@@ -79,12 +79,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=latency",
-      "+test=model",
-      "+test=load_edge",
-      "+test=delete_stream",
-      "+test=set_fill",
-      "+test=ring_error",
-      "+test=write_stall"
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",

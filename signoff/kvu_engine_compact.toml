@@ -1,6 +1,6 @@
 # Sign-off configuration of the compact kvu_engine of release 1.1, built from its own RTL on the
 # updated kit; the limits are the same as release 1.0's
-include = ["signoff/kvu_engine.limits.toml", "signoff/kvu_engine_compact.sources.toml"]
+include = ["signoff/kvu_engine.limits.toml", "signoff/kvu_engine_compact.sources.toml", "signoff/kvu_engine_runs.toml"]
 name = "kvu_engine-compact"
 design = "compact/design.json"
 patience = 3

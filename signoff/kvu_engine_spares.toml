@@ -1,6 +1,6 @@
 # Sign-off configuration of release 1.3: the compact kvu_engine laid out from release 1.1's placed
 # database with spare cells for metal-only fixes; the RTL, limits and extraction are release 1.1's
-include = ["signoff/kvu_engine.limits.toml", "signoff/kvu_engine_compact.sources.toml"]
+include = ["signoff/kvu_engine.limits.toml", "signoff/kvu_engine_compact.sources.toml", "signoff/kvu_engine_runs.toml"]
 name = "kvu_engine-spares"
 design = "compact/design.json"
 patience = 3
