@@ -538,7 +538,15 @@ Port registers are kept within 30 ps of the mean arrival at every corner,
 because the port budgets count from that mean. The tree left the AXI write
 registers by the east edge up to 32 ps early at SS, so after the tree every
 leaf's port registers that are over 12 ps early get a clock buffer of their
-own. The ``ring_clk`` tree is small and sits with the ring logic.
+own. In the layout with spare cells, each leaf's port registers that are over
+12 ps late get a buffer of their own too, hung like an SRAM's on the trunk net
+within 60 um (BUFx4 or BUFx8), or else 120 um (BUFx8 or BUFx12f), that brings
+the worst of them nearest the mean at SS and FF. Each such buffer stands beside its tap's
+driver, so that its wire to the registers does not slow the branches beneath
+the tap. A buffer of port registers whose registers still lie over 12 ps from
+the mean either way, a delay buffer included, is hung on another tap the same
+way, and the step runs three times on the new arrivals. The ``ring_clk`` tree
+is small and sits with the ring logic.
 
 
 Sizes and margins
@@ -920,6 +928,12 @@ The die goal therefore needs at most 14,296 um2 of standard cells at synthesis, 
 16.0% less than release 1.0. Synthesis of release 1.0's RTL on the updated kit gives 17,032 um2,
 so the banned cells cost 15 um2 and change nothing here.
 
+The outline is derived from the 14,020 um2 of the compact netlist as frozen for release 1.1, and
+stays at 268.920 x 179.280 um for later RTL (the ``outline_cell_area`` setting of the compact
+flow). The mended RTL of release 1.4 synthesizes to 15,783 um2 of standard cells, 1,763 um2 more,
+most of it in the log writer's 24 added descriptors, and fills the core further instead of
+growing the die and moving the pins.
+
 Where the saving comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1247,7 +1261,8 @@ also go. On the compact die this gives 206 modules, 2,884 cells and 372.4 um2, 2
 release 1.2's standard-cell area of 17,494 um2. The squares put a module within about one pitch of
 any free site: every site outside the macros, halos and keep-out lies within 20 um (Manhattan) of a
 cell of each kind, except in the channel between the staging SRAM banks, whose ten rows are too
-few for a module of their own, where the bound is 26 um.
+few for a module of their own. There the nearest spares lie 26.4 um away in release 1.4's
+placement (25.9 um in release 1.3's), and the bound is 27 um.
 
 Every input of a spare is tied to its module's TIELOx1, and every output is left unconnected, so a
 spare never switches. The spare flops' clock, scan-enable and scan-input pins are tied low too.

@@ -1,5 +1,5 @@
-# Sign-off configuration of release 1.3: the compact kvu_engine laid out from release 1.1's placed
-# database with spare cells for metal-only fixes; the RTL, limits and extraction are release 1.1's
+# Sign-off configuration of releases 1.3 and 1.4: the compact kvu_engine laid out from its placed
+# database with spare cells for metal-only fixes; the limits and extraction are release 1.1's
 include = ["signoff/kvu_engine.limits.toml", "signoff/kvu_engine_compact.sources.toml", "signoff/kvu_engine_runs.toml"]
 name = "kvu_engine-spares"
 design = "compact/design.json"
@@ -41,7 +41,7 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/compact/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 adds spare cells in free rows and changes the clock tree, routing and hold buffers of release 1.1's layout, not its ports, pins or outline"
+reason = "the layout with spare cells adds spares in free rows and has a clock tree, routing and hold buffers of its own, on the compact engine's floorplan, whose ports, pins and outline are release 1.1's"
 
 # modes
 
@@ -129,7 +129,7 @@ module = "kvu_inflight_table"
 text = ["end else if (d_to_finish) begin"]
 reason = "slot select sets exactly one of the five stage-6 destinations with every result, so an update of an entry always takes one of the arms before this last else"
 
-# hand-off views of the release 1.3 database, written by make views VIEW_NAME=kvu_engine_spares
+# hand-off views of the database with spare cells, written by make views VIEW_NAME=kvu_engine_spares
 
 [[rebuilt]]
 committed = "views/spares/kvu_engine.lef"

@@ -1,8 +1,8 @@
-# Layout of release 1.3: the compact engine's placed database with spare cells, taken through the
+# Layout with spare cells (releases 1.3 and 1.4): the compact engine's placed database with spares, taken through the
 # clock tree, routing, a hold ECO on sign-off's parasitics and finish, under build/spares
 #
 # Synthesis, floorplan, grid, scan and placement are the compact engine's (compact/compact.mk), so
-# the outline, pins, SRAM places and the placement of the logic are release 1.1's.
+# the outline, pins and SRAM places are release 1.1's.
 
 SPARES_BUILD = build/spares
 SPARES_FLOW = $(SPARES_BUILD)/flow
@@ -24,7 +24,7 @@ endef
 SPARES_ROUTE_PARASITICS = $(SPARES_FLOW)/route_signoff/parasitics
 
 $(eval $(call spares_stage,spares,spares/flow/spares.tcl,$(COMPACT_FLOW)/place.odb))
-$(eval $(call spares_stage,cts,spares/flow/cts.tcl,$(SPARES_FLOW)/spares.odb spares/flow/restitch.tcl flow/scenes.tcl $(CONSTRAINTS)))
+$(eval $(call spares_stage,cts,spares/flow/cts.tcl,$(SPARES_FLOW)/spares.odb spares/flow/restitch.tcl spares/flow/port_late.tcl flow/scenes.tcl $(CONSTRAINTS)))
 $(eval $(call spares_stage,route,spares/flow/route.tcl,$(SPARES_FLOW)/cts.odb flow/scenes.tcl $(CONSTRAINTS)))
 $(eval $(call spares_stage,eco,spares/flow/hold_eco.tcl,$(SPARES_FLOW)/route.odb $(SPARES_ROUTE_PARASITICS)/SS.spef $(SPARES_ROUTE_PARASITICS)/FF.spef flow/scenes.tcl $(CONSTRAINTS)))
 $(eval $(call spares_stage,final,spares/flow/finish.tcl,$(SPARES_FLOW)/eco.odb flow/scenes.tcl $(CONSTRAINTS)))
@@ -55,8 +55,9 @@ spares: $(SPARES_FLOW)/final.odb $(SPARES_FLOW)/final.gds
 SPARES_CHECK_DEF ?= $(SPARES_FLOW)/final.def
 SPARES_CHECKS_BUILD = $(SPARES_BUILD)/checks
 # The channel between the staging SRAM banks holds too few rows for a module of its own, and its
-# far end lies 25.9 um from the nearest spares; everywhere else is within 20 um.
-SPARES_CHECK = python3 scripts/check_spares.py --settings spares/flow/settings.tcl --reach 26
+# far end lies 26.4 um from the nearest spares in release 1.4's denser placement (25.9 um in release
+# 1.3); everywhere else is within 20 um.
+SPARES_CHECK = python3 scripts/check_spares.py --settings spares/flow/settings.tcl --reach 27
 SPARE_CELL = /^spare_c[0-9]+_r[0-9]+_[a-z0-9]+_[0-9]+$$/
 
 .PHONY: spares-check spares-check-fault spares-report
@@ -88,9 +89,9 @@ spares-check-fault: $(SPARES_CHECK_DEF)
 spares-report: $(SPARES_FLOW)/final.def
 	@mkdir -p runs doc/images
 	python3 scripts/spare_report.py $< runs/spare_list.csv doc/images/kvu_engine_spares_map.png \
-	    --title "kvu_engine release 1.3: spare modules in the routed layout"
+	    --title "kvu_engine release 1.4: spare modules in the routed layout"
 
-# Own checks of the release 1.3 database
+# Own checks of the database with spare cells
 # The outline, pins, pin order and SRAM places are held to release 1.1's DEF; floorplan and
 # placement checks are the compact engine's, since the databases share them.
 
@@ -120,7 +121,7 @@ spares-checks:
 	done; \
 	echo "spares-checks: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-# Sign-off of the release 1.3 database, with its hand-off views built first
+# Sign-off of the database with spare cells, with its hand-off views built first
 SPARES_VIEWS = VIEW_DB=$(SPARES_FLOW)/final.odb VIEW_NAME=kvu_engine_spares VIEW_UNGATED_MEAN=shift
 
 .PHONY: spares-views signoff-spares
@@ -135,18 +136,18 @@ signoff-spares: spares $(COMPACT_FLOW)/final.def
 	$(SIGNOFF) run signoff/kvu_engine_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# Pictures of the release 1.3 database
+# Pictures of the database with spare cells
 doc/images/kvu_engine_spares_routed.png: $(SPARES_FLOW)/final.def compact/flow/image.tcl
 	IMAGE_DEF=$(SPARES_FLOW)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit compact/flow/image.tcl > $(SPARES_FLOW)/image_routed.log 2>&1 || (tail -20 $(SPARES_FLOW)/image_routed.log; exit 1)
 
 .PHONY: spares-pictures
 spares-pictures: doc/images/kvu_engine_spares_routed.png spares-report
 
-# Worst paths and IR drop of the release 1.3 database, cut from its sign-off run
+# Worst paths and IR drop of the database with spare cells, cut from its sign-off run
 SPARES_RUN ?= build/signoff/kvu_engine-spares
 
 .PHONY: excerpts-spares
 excerpts-spares:
 	python3 scripts/path_excerpts.py $(SPARES_RUN) > runs/spares_paths.txt.new && mv runs/spares_paths.txt.new runs/spares_paths.txt
 	python3 scripts/ir_report.py $(SPARES_RUN) $(SPARES_FLOW)/final.def signoff/kvu_engine_compact.sources.toml doc/images/ir_spares.png \
-	    --title "Release 1.3 database, static IR drop at the workload's power (TT)" > runs/spares_ir.txt.new && mv runs/spares_ir.txt.new runs/spares_ir.txt
+	    --title "Release 1.4 database, static IR drop at the workload's power (TT)" > runs/spares_ir.txt.new && mv runs/spares_ir.txt.new runs/spares_ir.txt

@@ -231,6 +231,28 @@ puts [format "cts: %d early port registers on %d leaves delayed, register mean %
     [llength [concat {*}[dict values $early_leaves]]] [dict size $early_leaves] $mean]
 if {[llength $port_clock_buffers]} { set_dont_touch $port_clock_buffers }
 
+# Late port registers
+# CTS_PORT_CHECKPOINT names a database written here, from which the step can be studied alone
+if {[info exists ::env(CTS_PORT_CHECKPOINT)]} { write_db $::env(CTS_PORT_CHECKPOINT) }
+source spares/flow/port_late.tcl
+
+# Port registers after both adjustments, at SS and FF
+foreach scene {func_ss func_ff} {
+    set scene_mean [register_mean clk $scene]
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {![dict exists $port_registers [get_full_name [get_property $pin instance]]]} continue
+        set arrival [clock_arrival $pin $scene]
+        if {$arrival eq ""} continue
+        if {abs($arrival - $scene_mean) > $worst} {
+            set worst [expr {abs($arrival - $scene_mean)}]
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "cts: %s port registers at most %.1f ps from the mean %.1f (%s)" $scene $worst $scene_mean $worst_pin]
+}
+
 
 # Repair
 # Setup first, then hold in all four scenes. Shift mode turns the scan inputs on, so its short
