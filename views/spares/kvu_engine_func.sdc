@@ -30,22 +30,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
-# clk counts from u_lookup.u_retry.head[5][3]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
-# nearest the mean of all 25862 at SS, TT and FF: -0.3, +0.3 and +0.4 ps off means of 288.2, 209.2 and 165.9 ps.
+# clk counts from u_front.u_cpl.u_port.out_data[41]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
+# nearest the mean of all 30730 at SS, TT and FF: -0.2, +0.5 and -0.3 ps off means of 332.4, 239.6 and 190.3 ps.
 # A gated one can lose its clock where scan_en holds the gate open. The top of a model of
 # the block adds these arrivals to the budgets instead.
-# reference clk SS early 267.51 late 308.23
-# reference clk TT early 195.06 late 223.90
-# reference clk FF early 155.08 late 177.51
-set core [list -clock clk -reference_pin [get_pins {u_lookup.u_retry.head[5][3]$_DFFE_PP_/CLK}]]
-# ring_clk counts from u_ring.shift[142]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
-# nearest the mean of all 451 at SS, TT and FF: -0.1, +0.0 and +0.1 ps off means of 202.1, 151.0 and 122.2 ps.
+# reference clk SS early 308.06 late 356.22
+# reference clk TT early 223.19 late 257.08
+# reference clk FF early 177.07 late 202.92
+set core [list -clock clk -reference_pin [get_pins {u_front.u_cpl.u_port.out_data[41]$_DFFE_PP_/CLK}]]
+# ring_clk counts from u_ring.shift[221]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
+# nearest the mean of all 451 at SS, TT and FF: +0.6, +0.1 and -0.2 ps off means of 201.5, 148.8 and 119.8 ps.
 # A gated one can lose its clock where scan_en holds the gate open. The top of a model of
 # the block adds these arrivals to the budgets instead.
-# reference ring_clk SS early 187.41 late 216.56
-# reference ring_clk TT early 140.54 late 161.55
-# reference ring_clk FF early 114.06 late 130.45
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.shift[142]$_DFFE_PP_/CLK}]]
+# reference ring_clk SS early 188.49 late 215.84
+# reference ring_clk TT early 139.04 late 158.68
+# reference ring_clk FF early 111.78 late 127.32
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.shift[221]$_DFFE_PP_/CLK}]]
 
 # Request stream
 set request_in [get_ports {req_tvalid req_tdata[*] req_tlast}]
