@@ -148,4 +148,21 @@ size,placement,routing,parasitics,slack,corners,clocks,constrained,exceptions,po
 (43 minutes, 4 jobs), the checks that give the main figures of ``runs/signoff.csv``. Every one of
 them passed: setup at SS +73.96 ps, hold +5.83 ps (FF, both modes), power 96.84 mW on the workload
 run, port skew 29.9 ps (limit 62.5), 119,095 placed instances, 20,089 um2 of cells, 1.212 m of
-wire, 96,764 synthesized cells. The other checks ran in the release run below.
+wire, 96,764 synthesized cells. The other checks ran in the release run below, whose figures
+equal these.
+
+A clone of commit 8ee569c with an empty build folder built the compact database (``final.def``
+0957e44c85aaa830e4493f910adf6949), the layout with spare cells (9c8f9d92906d3bd936a4062c742c0450)
+and its views, byte for byte the committed ones. It was then brought forward to commit bdfc67d,
+which adds the recorded figures, this record, the README and the views and pictures of that same
+layout, and changes no input of the build. There ``make signoff SIGNOFF_ARGS=--release`` ran in
+69 minutes on that build: the feed-point check and all nine own checks passed (port registers at
+most 28.0 ps at SS and 21.9 ps at FF from the mean), and sign-off ended::
+
+    SIGNOFF PASS kvu_engine-spares: 31 passed; not applicable: antenna, levels, faults
+
+The run therefore did not begin with an empty build folder; its layout was built from committed
+files in the same clone. Its figures: setup at SS +73.96 ps, hold +5.83 ps, power 96.84 mW, port
+skew 29.9 ps, static IR drop 1.20% of VDD, mutants caught 96.7% overall and 85.0% in control
+logic (survivors 1, 91, 105 and 108), and the record check held every main figure to the recorded
+rows. ``make excerpts-spares`` cut ``runs/spares_paths.txt`` and ``runs/spares_ir.txt`` from it.

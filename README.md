@@ -21,7 +21,10 @@ could evict each other without end, the first load after a ring reset read the s
 0, and a stalled write channel held requests back after 10 PUTs. Each has a testbench run that fails
 on the RTL before the mends and passes after them. The mended compact netlist is laid out with
 release 1.3's flow on release 1.1's outline, pins and SRAM places, and signed off as
-`kvu_engine-spares` (`make signoff`). SIGNOFF_LINE_14
+`kvu_engine-spares` (`make signoff`). Release 1.4 is commit bdfc67d: `make signoff
+SIGNOFF_ARGS=--release` there ended SIGNOFF PASS (31 checks passed; antenna, levels and faults not
+applicable), with all nine own checks passing, in a clone whose layout was built from committed
+files (`runs/release-1.4.rst`, Sign-off).
 
 Release 1.0 and its kit-update ECO are no longer delivered. The mends change files that release
 1.0's RTL shares with the compact RTL, so its frozen database no longer rebuilds from later commits;
@@ -310,8 +313,10 @@ Closed in release 1.4: the five faults seen at the ports, each with a testbench 
 the RTL before the mends (commit b81f8f9) and passes after them (commit 4c3875a), on the compact RTL
 and release 1.0's alike; the update rate from 32 to 48 entries (135.5 to 146.5 per kcycle,
 `runs/release-1.4.rst`); the layout of the mended netlist on release 1.1's outline, pins and SRAM
-places, with its views (`views/spares`), spare list and map, and routed picture; and the rebuild of
-releases 1.0 and 1.1 at commit 4bef987 with their checksums.
+places, with its views (`views/spares`), spare list and map, routed picture, worst paths and IR
+drop (`runs/spares_paths.txt`, `runs/spares_ir.txt`), signed off with `--release` at commit
+bdfc67d with every own check passing; and the rebuild of releases 1.0 and 1.1 at commit 4bef987
+with their checksums.
 
 Open in release 1.4:
 
@@ -329,7 +334,7 @@ Open in release 1.4:
 - Port registers stand at most 28.0 ps (SS) and 21.9 ps (FF) from the mean on routed wires, against
   the own limit of 30: the clock stage's estimate of the late groups' long wires is off by up to
   23 ps once routed (`runs/release-1.4.rst`).
-- Four mutants of sign-off's list (1, 91, 105, 108) survive the design's bench of twelve runs
+- Four mutants of sign-off's list (1, 91, 105, 108) survive the bench in the release run
   (96.7% overall, 85.0% in control logic, against 85% and 70%); the mixed phase of the workload gives 530.4 lookups per kcycle against 534.1 before the mends, for
   which the specification sets no bar.
 - In `load_edge` only GETs and DELETEs ran on the new table before the mends; the PUTs accepted at
