@@ -95,7 +95,7 @@ COMPACT_CHECKS_BUILD = $(COMPACT_BUILD)/checks
 .PHONY: compact-check-floorplan compact-check-banned compact-xcheck compact-scan-shift compact-check-targets compact-checks
 compact-check-floorplan: $(COMPACT_FLOW)/floorplan.def $(COMPACT_FLOW)/place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_FLOW)/floorplan.def CHECK_SETTINGS=compact/flow/settings.tcl $(PNR_RUN) scripts/check_floorplan.tcl > $(COMPACT_FLOW)/check_floorplan.log 2>&1; \
-	status=$$?; grep -E "^(PASS|FAIL|note|check_floorplan)" $(COMPACT_FLOW)/check_floorplan.log; test $$status -eq 0
+	status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(COMPACT_FLOW)/check_floorplan.log; test $$status -eq 0
 	CHECK_STAGE=placed CHECK_DEF=$(COMPACT_FLOW)/place.def $(PNR_RUN) scripts/check_floorplan.tcl > $(COMPACT_FLOW)/check_placed.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(COMPACT_FLOW)/check_placed.log; test $$status -eq 0
 

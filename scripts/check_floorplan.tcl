@@ -1,7 +1,7 @@
 # Holds a floorplan or placed DEF of kvu_engine to the floorplan and scan targets
 
 source flow/settings.tcl
-# A flow of its own names its settings, which may fix the outline's cell area
+# A flow of its own names its settings
 if {[info exists ::env(CHECK_SETTINGS)]} { source $::env(CHECK_SETTINGS) }
 
 set stage placed
@@ -250,20 +250,9 @@ if {$stage eq "floorplan"} {
     }
     set free [expr {double($core_right - $core_left) * ($core_top - $core_bottom) - $blocked_area}]
     set utilization [expr {$cell_area / $free}]
-    if {[info exists outline_cell_area]} {
-        # The outline was sized for an earlier netlist and stays fixed, so the starting utilization
-        # is that netlist's, and the present one is reported beside it.
-        set sized [expr {$outline_cell_area * $dbu * $dbu / $free}]
-        judge [expr {abs($sized - $target_utilization) <= $utilization_tolerance}] \
-            [format "starting utilization %.1f%% outside macros, halos and keep-out, for the %.0f um2 the outline was sized for (free %.0f um2)" \
-                [expr {100 * $sized}] $outline_cell_area [expr {$free / $dbu / $dbu}]]
-        puts [format "note: this netlist's cells (%.0f um2) fill %.1f%% of the same area" \
-            [expr {$cell_area / $dbu / $dbu}] [expr {100 * $utilization}]]
-    } else {
-        judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-            [format "utilization %.1f%% outside macros, halos and keep-out (cells %.0f um2, free %.0f um2)" \
-                [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}]]
-    }
+    judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "utilization %.1f%% outside macros, halos and keep-out (cells %.0f um2, free %.0f um2)" \
+            [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}]]
 }
 
 # Scan chains
