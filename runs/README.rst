@@ -74,5 +74,6 @@ recorded.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit c6cee0d, the last change to ``rtl/``, which both whole sign-off runs
-used. From here on an RTL change needs a reason from a report, a review finding or a failing test.
+Release 1.0's RTL was frozen as of commit c6cee0d, which both whole sign-off runs used; release
+1.4's mends (commit 4c3875a) changed it since. An RTL change needs a reason from a report, a review
+finding or a failing test.

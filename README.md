@@ -85,8 +85,9 @@ Release 1.1 leaves their RTL in `rtl/`, their scripts in `flow/` and `eco/` and 
 
 The specification is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst` (design,
 floorplan, clocking, sizes, and the compact engine). `doc/design_review.rst` keeps the review
-tables, and `doc/integration.rst` the notes for the chip that instantiates the block. Release 1.0's
-RTL is frozen as of commit c6cee0d, and the compact RTL (`compact/files.f`) as of commit 4ec0747.
+tables, and `doc/integration.rst` the notes for the chip that instantiates the block. The compact
+RTL (`compact/files.f`) is that of release 1.4 (commit 4c3875a); release 1.0's RTL under `rtl/`
+carries the same mends and is no longer delivered.
 
 ## Release 1.4 against release 1.3
 
@@ -214,7 +215,7 @@ Paths through an SRAM rest on its typical-only view at every corner and are esti
 
 Closed: the specification and review table, the Murphi models of the ordering rules
 (`make model`), the reference model and twelve-run testbench with coverage and mutants at their
-bars, the frozen RTL, constraints for both modes, the layout to GDS, the frozen database signed off
+bars, release 1.0's RTL, constraints for both modes, the layout to GDS, the frozen database signed off
 with the release bars, the worst paths on record (`runs/frozen_paths.txt`), the placement picture,
 the kit update scripted from the installed kit (`make kit`), the ECO (`make eco`) and its own
 checks, and the hand-off views (`make views`, committed under `views/`). Both databases passed their whole sign-off with the release bars at commit 104cc75, which is
@@ -233,7 +234,7 @@ sees each (`doc/design_review.rst`). A clean checkout of commit 6605fab rebuilt 
 
 Closed in release 1.1: the area account of release 1.0 (`runs/area.rst`), the change plan and
 its review (doc/plan.rst and doc/design_review.rst, sections on the compact engine), the Murphi
-models' compact variants, the compact RTL (frozen at 4ec0747), its layout on the updated kit
+models' compact variants, the compact RTL of release 1.1 (commit 4ec0747), its layout on the updated kit
 (`runs/compact.rst`), its views (`views/compact`, under `rebuilt`) and integration notes, the
 hazard runs (`runs/hazard.rst`), the recording run and the release run (`runs/release-1.1.rst`),
 the compact database's timing and IR reports and the flow's setup figure set against sign-off's
