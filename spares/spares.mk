@@ -1,8 +1,9 @@
 # Layout with spare cells (releases 1.3 and 1.4): the compact engine's placed database with spares, taken through the
 # clock tree, routing, a hold ECO on sign-off's parasitics and finish, under build/spares
 #
-# Synthesis, floorplan, grid, scan and placement are the compact engine's (compact/compact.mk), so
-# the outline, pins and SRAM places are release 1.1's.
+# Synthesis, floorplan, grid, scan and placement are the compact engine's (compact/compact.mk): the
+# outline is sized for the netlist's cells at the starting utilization, with release 1.1's pin edges
+# and order and SRAM arrangement.
 
 SPARES_BUILD = build/spares
 SPARES_FLOW = $(SPARES_BUILD)/flow

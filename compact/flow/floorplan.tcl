@@ -42,8 +42,7 @@ proc master_size {master_name} {
 
 # Outline
 # The die is a 3:2 rectangle whose free core area (outside macros, halos and the keep-out) holds the
-# outline's cell area at the target utilization. Solve for the height by bisection, then snap to
-# rows and sites.
+# cells at the target utilization. Solve for the height by bisection, then snap to rows and sites.
 # The slot rows and the lower staging SRAM stand within a grid step of the core edge, so their
 # outer halo lies outside the rows and is not taken from the free area.
 lassign [master_size $slot_master] slot_width slot_height
@@ -56,7 +55,7 @@ proc free_area {height} {
     set keepout [expr {max(0.0, $keepout_fraction * $height - $core_margin)}]
     expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - $keepout * $keepout - $macro_halo_area + $outer_halo_area}
 }
-set needed [expr {$outline_cell_area / $target_utilization}]
+set needed [expr {$cell_area / $target_utilization}]
 set low 10.0
 set high 2000.0
 while {$high - $low > 0.001} {

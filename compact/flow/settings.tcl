@@ -16,7 +16,3 @@ set rcx_rules build/kit/rcx_patterns.rules
 set pin_order_file compact/flow/pin_order.txt
 set release_die {285.120 190.080}
 set release_east_top 150.920
-
-# The outline is sized for the cell area of the compact netlist as it was frozen in release 1.1, so
-# that later RTL keeps release 1.1's die, pins and SRAM places and fills the core further
-set outline_cell_area 14020.0
