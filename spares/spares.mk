@@ -36,7 +36,7 @@ $(SPARES_FLOW)/route.def: $(SPARES_FLOW)/route.odb ;
 
 # Only the extraction of sign-off is wanted here. Its parasitics group also times the database,
 # which is not read.
-$(SPARES_ROUTE_PARASITICS)/SS.spef $(SPARES_ROUTE_PARASITICS)/FF.spef: $(SPARES_FLOW)/route.def $(KIT_BUILD)/rcx_patterns.rules
+$(SPARES_ROUTE_PARASITICS)/SS.spef $(SPARES_ROUTE_PARASITICS)/FF.spef &: $(SPARES_FLOW)/route.def $(KIT_BUILD)/rcx_patterns.rules
 	$(SIGNOFF) run signoff/kvu_engine_spares.toml --only parasitics -D layout=$(SPARES_FLOW)/route.def -j $(SIGNOFF_JOBS) \
 	    --out $(SPARES_FLOW)/route_signoff > $(SPARES_FLOW)/route_signoff.log 2>&1 || (tail -20 $(SPARES_FLOW)/route_signoff.log; exit 1)
 	@test -s $(SPARES_ROUTE_PARASITICS)/SS.spef && test -s $(SPARES_ROUTE_PARASITICS)/FF.spef
