@@ -28,6 +28,7 @@ def read_settings(path):
         "mix": r"^\s*set\s+spare_mix\s+\{([^}]*)\}",
         "pitch": r"^\s*set\s+spare_pitch\s+([0-9.]+)\s*$",
         "min_rows": r"^\s*set\s+spare_min_rows\s+([0-9.]+)\s*$",
+        "clearance": r"^\s*set\s+spare_clearance\s+([0-9.]+)\s*$",
         "flavor": r"^\s*set\s+spare_flavor\s+(\w+)\s*$",
     }
     plan = {}
@@ -42,6 +43,7 @@ def read_settings(path):
     plan["mix"] = [(name, int(count)) for name, count in zip(words[0::2], words[1::2])]
     plan["pitch"] = float(plan["pitch"])
     plan["min_rows"] = float(plan["min_rows"])
+    plan["clearance"] = float(plan["clearance"])
     return plan
 
 
@@ -280,11 +282,11 @@ def cell_box(component, masters, dbu):
     return x, y, x + width, y + height
 
 
-def in_blockage(blockages, x, y):
-    return any(x0 <= x < x1 and y0 <= y < y1 for x0, y0, x1, y1 in blockages)
+def in_blockage(blockages, x, y, margin=0):
+    return any(x0 - margin <= x < x1 + margin and y0 - margin <= y < y1 + margin for x0, y0, x1, y1 in blockages)
 
 
-def planned_modules(rows, blockages, core, side, site, min_rows):
+def planned_modules(rows, blockages, core, side, site, min_rows, clearance):
     """Squares of the grid that get a module, by the rule of spares/flow/spares.tcl."""
     planned = {}
     column = 0
@@ -301,10 +303,10 @@ def planned_modules(rows, blockages, core, side, site, min_rows):
                 if right <= left:
                     continue
                 area += (right - left) * (ymax - ymin)
-                # A sample point lies on its own row, so only a blockage can take it
+                # A sample point lies on its own row, so only a blockage within the clearance can take it
                 y = (ymin + ymax) // 2
                 if not free:
-                    free = any(not in_blockage(blockages, x, y) for x in range(left, right, 4 * site))
+                    free = any(not in_blockage(blockages, x, y, clearance) for x in range(left, right, 4 * site))
             if free and area >= min_rows * side * side:
                 planned[f"spare_c{column:02d}_r{row:02d}"] = (x0, y0)
             row += 1
@@ -357,7 +359,8 @@ def check(design, masters, sites, plan, reach):
             max(box[2] for box in rows), max(box[3] for box in rows))
     side = round(plan["pitch"] * dbu)
     site = round(sites[design["rows"][0][1]][0] * dbu)
-    planned = planned_modules(rows, design["blockages"], core, side, site, plan["min_rows"])
+    clearance = round(plan["clearance"] * dbu)
+    planned = planned_modules(rows, design["blockages"], core, side, site, plan["min_rows"], clearance)
 
     if not planned:
         raise ParseError("no square of the grid holds enough free rows for a module")

@@ -55,10 +55,7 @@ spares: $(SPARES_FLOW)/final.odb $(SPARES_FLOW)/final.gds
 # Spare cell check, list and map
 SPARES_CHECK_DEF ?= $(SPARES_FLOW)/final.def
 SPARES_CHECKS_BUILD = $(SPARES_BUILD)/checks
-# The channel between the staging SRAM banks holds too few rows for a module of its own, and its
-# far end lies 26.4 um from the nearest spares in release 1.4's denser placement (25.9 um in release
-# 1.3); everywhere else is within 20 um.
-SPARES_CHECK = python3 scripts/check_spares.py --settings spares/flow/settings.tcl --reach 27
+SPARES_CHECK = python3 scripts/check_spares.py --settings spares/flow/settings.tcl --reach 20
 SPARE_CELL = /^spare_c[0-9]+_r[0-9]+_[a-z0-9]+_[0-9]+$$/
 
 .PHONY: spares-check spares-check-fault spares-report
@@ -93,8 +90,8 @@ spares-report: $(SPARES_FLOW)/final.def
 	    --title "kvu_engine release 1.4: spare modules in the routed layout"
 
 # Own checks of the database with spare cells
-# The outline, pins, pin order and SRAM places are held to release 1.1's DEF; floorplan and
-# placement checks are the compact engine's, since the databases share them.
+# The outline, pins, pin order and SRAM places are held to the compact database's DEF; floorplan
+# and placement checks are the compact engine's, since the databases share them.
 
 .PHONY: spares-check-frozen spares-check-banned spares-scan-shift spares-check-targets spares-checks
 spares-check-frozen: $(SPARES_FLOW)/final.def $(COMPACT_FLOW)/final.def

@@ -20,7 +20,8 @@ foreach name {scan_order scan_band_width scan_hop_allowance scan_hop_limit} {
 set spare_mix {INVx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO22x1 1 BUFx4 1 SDFHx1 2}
 set spare_flavor R
 set spare_pitch 12.96
-set spare_min_rows 0.25
+set spare_min_rows 0.20
+set spare_clearance 6.0
 
 proc spare_count {} {
     set count 0

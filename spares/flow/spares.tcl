@@ -9,12 +9,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Free rows
-# A point is free where a row holds it and no placement blockage lies within 6 um. The keep-out is
-# a hard blockage, and the soft ones keep the channel mouths by the tag SRAMs clear of logic. The
-# legalizer spreads a module over up to 5 um and ignores soft blockages, hence the distance.
+# A point is free where a row holds it and no placement blockage lies within spare_clearance. The
+# keep-out is a hard blockage, and the soft ones keep the channel mouths by the tag SRAMs clear of
+# logic. The legalizer spreads a module over up to 5 um and ignores soft blockages, hence the
+# distance.
 set rows [lmap row [$block getRows] { $row getBBox }]
 set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
-set blockage_distance [expr {6 * $dbu}]
+set blockage_distance [expr {round($spare_clearance * $dbu)}]
 
 proc inside {box x y {margin 0}} {
     expr {$x >= [$box xMin] - $margin && $x < [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y < [$box yMax] + $margin}
