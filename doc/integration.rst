@@ -743,6 +743,47 @@ excerpts-compact``), described in runs/reports.rst, section Compact database. Ho
 ports at FF reads +20.7 ps at ``m_axi``, +26.4 ps at ``cpl``, +112.7 ps at ``req`` and +23.2 ps at
 the scan inputs, all counted from the block's mean clock arrival with a minimum input delay of 0.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 (``kvu_engine-spares``) has the ports, pin edges and pin order, clocks, budgets and
+scan chains of the compact engine, and a larger outline that its mended netlist's cells call for
+at 52% starting utilization. Its abstract is views/spares/kvu_engine.lef, with timing models and
+hand-off SDC beside it, written by ``make views VIEW_DB=build/spares/flow/final.odb
+VIEW_NAME=kvu_engine_spares VIEW_UNGATED_MEAN=shift``. A top built on release 1.1's abstract must
+be placed again, since every pin moves.
+
+The outline is 278.640 by 185.760 um (51,760 um2), with the keep-out square from (241.488,
+148.500) to the north-east corner. Four engines take 207,040 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 9 26 46
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch, least and mean (um)
+     - Span of the centres (um)
+   * - West
+     - M4
+     - 390
+     - 0.096, 0.320
+     - y = 13.212 to 137.724
+   * - East
+     - M4
+     - 706
+     - 0.096, 0.198
+     - y = 7.596 to 147.132
+   * - South
+     - M5
+     - 42
+     - 0.096, 6.745
+     - x = 0.780 to 277.308
+
+Along the whole block M8 has 746 free tracks and M9 has 1,102. The figures are from ``python3
+scripts/lef_access.py views/spares/kvu_engine.lef``.
+
 Keep-out
 --------
 

@@ -928,11 +928,12 @@ The die goal therefore needs at most 14,296 um2 of standard cells at synthesis, 
 16.0% less than release 1.0. Synthesis of release 1.0's RTL on the updated kit gives 17,032 um2,
 so the banned cells cost 15 um2 and change nothing here.
 
-The outline is derived from the 14,020 um2 of the compact netlist as frozen for release 1.1, and
-stays at 268.920 x 179.280 um for later RTL (the ``outline_cell_area`` setting of the compact
-flow). The mended RTL of release 1.4 synthesizes to 15,783 um2 of standard cells, 1,763 um2 more,
-most of it in the log writer's 24 added descriptors, and fills the core further instead of
-growing the die and moving the pins.
+The outline is derived from the cells of the netlist that the flow places. The mended RTL of
+release 1.4 synthesizes to 15,783 um2 of standard cells, 1,763 um2 more than release 1.1's, most of
+it in the log writer's 24 added descriptors. At 52% utilization its die is 278.640 x 185.760 um
+(51,760 um2), which misses the goal of 49,000 um2 and stays within the die limit of 54,196 um2.
+The pin edges and order and the arrangement of the SRAMs follow the rules above, so every pin and
+SRAM moves with the larger outline.
 
 Where the saving comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1227,6 +1228,8 @@ Release 1.3 lays out the compact netlist again from release 1.1's placed databas
 did, and adds spare cells so that a later logic fix can be made in metal alone, with the placement
 and every base layer frozen. The layout scripts are in ``spares/flow`` and the result is signed
 off as ``kvu_engine-spares``. The outline, pins, pin order and SRAM places stay release 1.1's.
+Release 1.4 lays out its mended netlist with the same flow, from the compact placement on the
+larger outline that the netlist's cells call for (section Compact engine).
 
 Fixes that we expect in this engine are small changes to control logic: inverting, gating or
 selecting a signal (a missed condition in a state machine, a wrong polarity of a valid or a
@@ -1251,18 +1254,19 @@ TIELOx1          1      the constant zero that ties the module's inputs
 ===============  =====  ==========================================================
 
 A module holds 14 cells and 1.81 um2. The core is cut into squares of 12.96 um (48 rows), and
-every square whose rows cover at least a quarter of it gets one module, at the free site nearest
+every square whose rows cover at least a fifth of it gets one module, at the free site nearest
 its centre. A site is free where a row holds it and no placement blockage lies within 6 um, so
 modules stay out of the SRAMs, their halos, the keep-out and the soft blockages at the mouths of
 the channels by the tag SRAMs. The legalizer spreads a module over up to 5 um and does not honour
 soft blockages, hence the distance, and the stage stops if any spare overlaps a blockage. Modules
 do lie in the four channels between the SRAM columns, where the hold buffers of the SRAM inputs
-also go. On the compact die this gives 206 modules, 2,884 cells and 372.4 um2, 2.1% of
-release 1.2's standard-cell area of 17,494 um2. The squares put a module within about one pitch of
-any free site: every site outside the macros, halos and keep-out lies within 20 um (Manhattan) of a
-cell of each kind, except in the channel between the staging SRAM banks, whose ten rows are too
-few for a module of their own. There the nearest spares lie 26.4 um away in release 1.4's
-placement (25.9 um in release 1.3's), and the bound is 27 um.
+also go. On release 1.4's die this gives 228 modules, 3,192 cells and 412.2 um2, about 2% of the
+standard-cell area. The squares put a module within about one pitch of any free site, and every
+site outside the macros, halos and keep-out must lie within 20 um (Manhattan) of a cell of each
+kind. In release 1.4's placement the farthest lies 17.7 um away, by the keep-out. Release 1.3 took
+squares with a quarter of their area in rows. On release 1.4's die the grid splits the 5 um of
+rows in the westmost slot pair's channel into strips of 21% and 18% of a square, so at a quarter
+that channel got no module and its ends lay 31 to 33 um from the nearest spares.
 
 Every input of a spare is tied to its module's TIELOx1, and every output is left unconnected, so a
 spare never switches. The spare flops' clock, scan-enable and scan-input pins are tied low too.
@@ -1283,7 +1287,7 @@ Spares are kept through every later step:
 * Each layout stage writes the spare count into its reports, and an own check reads the final
   DEF (below).
 
-The cost: 1.4% of the free core area of about 26,900 um2, the leakage of 2,884 idle RVT cells
+The cost: 1.4% of the free core area of about 30,300 um2, the leakage of 3,192 idle RVT cells
 (under a microwatt at TT), no switching, and one short tie net of 32 pins in each module, mostly
 on M1 and M2.
 

@@ -55,7 +55,22 @@ run 2                07528c4, PASS
 ``release-1.2.rst``  release 1.2, whole   +80.1     0         +3.9        0            0      34,362
                      with ``--release``,
                      c8e00ac, PASS
+``release-1.3.rst``  release 1.3, whole   +65.9     0         +6.1        0            0      34,464
+                     with ``--release``,
+                     76f68f8, PASS
+``release-1.4.rst``  release 1.4 on       +74.0     0         +5.8        0            0      36,743
+                     release 1.1's
+                     outline, whole with
+                     ``--release``,
+                     bdfc67d, PASS
+``release-1.4.rst``  release 1.4 on its   +78.8     0         +6.1        0            0      36,857
+                     own outline,
+                     ``--record`` on the
+                     figure checks,
+                     9e041ae
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
+
+The rows of releases 1.3 and 1.4 take their area from sign-off's cell and SRAM area.
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's
 detailed route counted no violation, and the final check of the router listed one end-of-line marker

@@ -69,22 +69,46 @@ The compact netlist grows from 89,379 to 96,785 cells, 26,313 to 31,181 register
 Layout
 ------
 
-The first build with the mended netlist kept the compact flow's derivation of the outline from
-the cell area, which grew the die to 278.640 x 185.760 um (51,760 um2, over the goal of 49,000)
-and moved every pin. Its sign-off timing (``--only parasitics,timing``) read setup at SS +82.3 ps
-and hold at FF +6.1 ps, but it was not kept. The compact flow now sizes the outline from the 14,020
-um2 of the netlist frozen for release 1.1 (``outline_cell_area``), so the die stays 268.920 x
-179.280 um, and the cells fill 76.0% of the core with the SRAMs (release 1.3: about 70%). The new
-placement keeps release 1.1's die, 1,138 pins and 21 SRAM places exactly: ``scripts/check_outline.py``
-passed against release 1.1's DEF rebuilt from commit 4bef987 in a clone of its own, with its
-checksum c0f03117fbd11e31e66e7f05b1c32913.
+The layout of release 1.4 at commit bdfc67d kept release 1.1's outline by sizing it for the 14,020
+um2 of release 1.1's netlist (``outline_cell_area``), and the floorplan check judged that stored
+area. The mended netlist filled 58.7% of the core outside macros, halos and keep-out there, outside
+the 52% of the requirements and its tolerance of 2 points. With the check judging the placed
+netlist again (commit af7c58a), it fails on that floorplan (``floorplan.def``
+1d08675e36a5fdcc4f9bfaee9bdf5b7e)::
 
-At the route stage the global route of the repaired netlist left one gcell one track over, first
-on M5 at the mouth of the 5 um gap between the staging SRAMs at their pin face, where the log
-writer's larger queue now sits. A lower hold-back there by region made it worse (nine gcells,
-since the region's capacity fell), so it was taken out. With M5 holding back 15% instead of 20%
-the gap cleared, and one M2 gcell east of the tag pair stood at its capacity instead. Run on as a
-diagnostic, detailed routing ended with no violation. The route stage now lets at most two gcells,
+    FAIL utilization 58.7% outside macros, halos and keep-out (cells 15783 um2, free 26892 um2)
+
+The compact flow now sizes the outline for the placed netlist's cells, as release 1.1 did. The die
+is 278.640 x 185.760 um (51,760 um2), and the check passes::
+
+    PASS utilization 52.1% outside macros, halos and keep-out (cells 15783 um2, free 30308 um2)
+
+The die misses the compact engine's goal of at most 49,000 um2. That goal is pending in sign-off
+(``signoff/pending``), and the die limit of 54,196 um2 is met. Every pin keeps its edge and order
+and moves with the outline, and the SRAMs keep their arrangement.
+
+The first layout on this outline failed the own spare check in two ways:
+
+* The check planned 218 modules where the flow placed 216. The check took a square's row as free
+  wherever no blockage covered it, but the flow needs 6 um of clearance from every blockage. The
+  two squares below the keep-out hold only a 5 um strip of rows, so the flow gave them no module.
+  The clearance is now one setting (``spare_clearance``) that the flow and the check both read.
+  The mended check still passes on the layout of commit bdfc67d (206 modules).
+* The westmost slot pair's channel got no module, so its ends lay 31 to 33 um from the nearest
+  spares, against the bound of 27 um. The grid of 12.96 um squares splits the channel's 5 um of
+  rows into strips that cover 21% and 18% of their squares, under the quarter that a square needed.
+  A trial of the spare stage alone gave 240 modules at 15% and 228 at 20%, both with every row
+  point within 17.7 um of each kind. The flow now takes squares with a fifth of their area in rows.
+
+The second layout has 228 modules (3,192 cells, 412.2 um2), and the spare check passes with the
+bound set back to 20 um, the plan's figure. The route stage's global route ended with no
+overflow (one SRAM clock net gave up its non-default rule to get there), and detailed routing left
+no violation. The flow's own timing after the hold ECO reads
+setup at SS +61.9 ps and hold at FF +5.8 ps.
+
+On release 1.1's outline the route stage's global route had left one gcell one track over, at
+the mouth of the 5 um gap between the staging SRAMs. A lower hold-back there by region made it
+worse, and M5 holding back 15% instead of 20% cleared it. The route stage lets at most two gcells,
 each one track over, go on to detailed routing, and stops if detailed routing leaves any violation.
 
 Earlier releases at commit 4bef987
@@ -102,8 +126,9 @@ release 1.0, kit-update ECO ``make eco``                      a444af39e9038a4685
 release 1.1, compact        ``make compact``                  c0f03117fbd11e31e66e7f05b1c32913
 ==========================  ================================  ====================================
 
-At later commits ``make compact`` lays out the mended compact netlist on release 1.1's outline
-(``final.def`` 0957e44c85aaa830e4493f910adf6949, built twice with that checksum).
+At commit bdfc67d ``make compact`` laid out the mended compact netlist on release 1.1's outline
+(``final.def`` 0957e44c85aaa830e4493f910adf6949, built twice with that checksum), and from commit
+136ad6b on on its own outline (4896cb51099d5e64e5c39bc06bfc8a19).
 
 Port registers and the clock tree
 ---------------------------------
@@ -133,36 +158,38 @@ arrives late. Three ways were tried in the clock-tree stage, judged by the stage
 Resizing the worst groups' buffers on the routed database was tried as a step of the hold ECO, but
 both groups over 24 ps already had the largest buffer, so the step was not kept.
 
-The clock stage of the release gives 372 late port registers on 62 leaves buffers of their own,
-re-hangs 49, 31 and 9 buffers in its three passes, and its hold repair adds 1,109 buffers; the
-hold ECO adds or resizes 212 cells more (``build/spares/flow/reports/cts_summary.txt``,
-``eco.log``).
+On release 1.1's outline the clock stage gave 372 late port registers on 62 leaves buffers of
+their own. On the larger outline no leaf's port registers come out late: the stage re-hangs 11
+delay buffers of early registers in its first pass and finds nothing to move in the second, with
+port registers at most 25.1 ps (SS) and 13.1 ps (FF) from the mean in its estimate. Its hold repair
+adds 775 buffers, and the hold ECO adds or resizes 96 cells more
+(``build/spares/flow/reports/cts_summary.txt``, ``cts.log``, ``eco.log``). Routed, the own check
+reads 27.3 ps at SS and 13.7 ps at FF.
 
 Sign-off
 --------
 
-The layout of this flow (``final.def`` 9c8f9d92906d3bd936a4062c742c0450, built twice with that
-checksum, once in a clone with an empty build folder) was recorded with ``signoff run
+The layout (``final.def`` 264e557bf399b3a52e6789f7e7a8e344) was recorded with ``signoff run
 signoff/kvu_engine_spares.toml --record --only
 size,placement,routing,parasitics,slack,corners,clocks,constrained,exceptions,power,bench,rebuilt``
-(43 minutes, 4 jobs), the checks that give the main figures of ``runs/signoff.csv``. Every one of
-them passed: setup at SS +73.96 ps, hold +5.83 ps (FF, both modes), power 96.84 mW on the workload
-run, port skew 29.9 ps (limit 62.5), 119,095 placed instances, 20,089 um2 of cells, 1.212 m of
-wire, 96,764 synthesized cells. The other checks ran in the release run below, whose figures
-equal these.
+(45 minutes, 4 jobs), the checks that give the main figures of ``runs/signoff.csv``. Every one of
+them passed:
 
-A clone of commit 8ee569c with an empty build folder built the compact database (``final.def``
-0957e44c85aaa830e4493f910adf6949), the layout with spare cells (9c8f9d92906d3bd936a4062c742c0450)
-and its views, byte for byte the committed ones. It was then brought forward to commit bdfc67d,
-which adds the recorded figures, this record, the README and the views and pictures of that same
-layout, and changes no input of the build. There ``make signoff SIGNOFF_ARGS=--release`` ran in
-69 minutes on that build: the feed-point check and all nine own checks passed (port registers at
-most 28.0 ps at SS and 21.9 ps at FF from the mean), and sign-off ended::
+===============================  ==================  ==================
+Figure                           Commit bdfc67d      This layout
+===============================  ==================  ==================
+die                              48,212 um2          51,760 um2
+setup at SS                      +73.96 ps           +78.78 ps
+hold (FF, both modes)            +5.83 ps            +6.12 ps
+power on the workload run        96.84 mW            96.09 mW
+clock power                      6.90 mW             5.95 mW
+port skew (limit 62.5 ps)        29.9 ps             26.9 ps
+placed instances                 119,095             120,553
+cell area                        20,089 um2          20,203 um2
+wire length                      1.212 m             1.301 m
+===============================  ==================  ==================
 
-    SIGNOFF PASS kvu_engine-spares: 31 passed; not applicable: antenna, levels, faults
+A clone of commit 9e041ae with an empty build folder built the compact database (``final.def``
+4896cb51099d5e64e5c39bc06bfc8a19), the layout with spare cells (264e557bf399b3a52e6789f7e7a8e344)
+and its views in 29 minutes, byte for byte those of the working build and the committed views.
 
-The run therefore did not begin with an empty build folder; its layout was built from committed
-files in the same clone. Its figures: setup at SS +73.96 ps, hold +5.83 ps, power 96.84 mW, port
-skew 29.9 ps, static IR drop 1.20% of VDD, mutants caught 96.7% overall and 85.0% in control
-logic (survivors 1, 91, 105 and 108), and the record check held every main figure to the recorded
-rows. ``make excerpts-spares`` cut ``runs/spares_paths.txt`` and ``runs/spares_ir.txt`` from it.

@@ -20,11 +20,12 @@ wait as long as a stream of other DELETEs lasted, fills to six or more busy buck
 could evict each other without end, the first load after a ring reset read the sticky error flag as
 0, and a stalled write channel held requests back after 10 PUTs. Each has a testbench run that fails
 on the RTL before the mends and passes after them. The mended compact netlist is laid out with
-release 1.3's flow on release 1.1's outline, pins and SRAM places, and signed off as
-`kvu_engine-spares` (`make signoff`). Release 1.4 is commit bdfc67d: `make signoff
-SIGNOFF_ARGS=--release` there ended SIGNOFF PASS (31 checks passed; antenna, levels and faults not
-applicable), with all nine own checks passing, in a clone whose layout was built from committed
-files (`runs/release-1.4.rst`, Sign-off).
+release 1.3's flow on an outline sized for its own cells at the required 52% starting utilization,
+278.640 x 185.760 um (51,760 um2), with the pins on the same edges in the same order. The die
+misses the compact engine's goal of at most 49,000 um2, which is pending in sign-off
+(`signoff/pending`), and stays within the limit of 54,196 um2. It is signed off as
+`kvu_engine-spares` (`make signoff`). The release run with `--release` is recorded in
+`runs/release-1.4.rst`, section Sign-off.
 
 Release 1.0 and its kit-update ECO are no longer delivered. The mends change files that release
 1.0's RTL shares with the compact RTL, so its frozen database no longer rebuilds from later commits;
@@ -92,8 +93,9 @@ carries the same mends and is no longer delivered.
 ## Release 1.4 against release 1.3
 
 Both columns are sign-off figures: release 1.3 from its release run (commit 76f68f8), release 1.4
-from its recording run (`--record` on the checks that give the main figures, at commit c48caac's layout, `runs/release-1.4.rst`). The RTL differs by the five mends, the outline, pins and SRAM
-places are the same.
+from its recording run (`--record` on the checks that give the main figures, on final.def
+264e557bf399b3a52e6789f7e7a8e344, `runs/release-1.4.rst`). The RTL differs by the five mends, and
+the outline by the cells that they add.
 
 | Figure | Release 1.3 | Release 1.4 | Target |
 |---|---|---|---|
@@ -101,15 +103,17 @@ places are the same.
 | updates per kcycle at 32 / 48 entries | 134.7 / 117.7 | 135.5 / 146.1 | at least 125 from 32 to 48: met |
 | lookups per kcycle, header read of a hit | 1000.0, 9 cycles | 1000.0, 9 cycles | 1000 and 9: met |
 | standard-cell area at synthesis / registers | 14,020 um2 / 26,313 | 15,783 um2 / 31,181 | |
-| hold (FF, both modes) | +6.08 ps | +5.83 ps | at least +5 ps: met |
-| setup at SS | +65.9 ps | +74.0 ps | at least +45 ps: met |
-| power on the workload run (TT) | 95.98 mW | 96.84 mW | below 95.68 mW: missed |
-| clock power | 6.13 mW | 6.90 mW | |
-| placed instances / cell area | 110,448 / 17,810 um2 | 119,095 / 20,089 um2 | |
-| wire length | 1.201 m | 1.212 m | |
-| port skew (sign-off; own check at SS, FF) | 23.2 ps; 25.3 ps | 29.9 ps; 28.0, 21.9 ps | within 30 ps: met |
-| spare modules / cells | 206 / 2,884 | 206 / 2,884 (own `spares-check`, reach bound 27 um) | |
-| die, outline, pins, SRAM places | 48,212 um2 | the same (sign-off `frozen`, own outline check against release 1.1) | at most 49,000 um2, unchanged: met |
+| starting utilization outside macros, halos and keep-out | 52.1% | 52.1% (own floorplan check) | 52%, within 2 points: met |
+| die | 268.920 x 179.280 um, 48,212 um2 | 278.640 x 185.760 um, 51,760 um2 | at most 49,000 um2: missed (pending); at most 54,196 um2: met |
+| pins, SRAM places | | same edges, order and arrangement, on the new outline (sign-off `frozen` and own outline check against the compact database) | |
+| hold (FF, both modes) | +6.08 ps | +6.12 ps | at least +5 ps: met |
+| setup at SS | +65.9 ps | +78.8 ps | at least +45 ps: met |
+| power on the workload run (TT) | 95.98 mW | 96.09 mW | below 95.68 mW: missed |
+| clock power | 6.13 mW | 5.95 mW | |
+| placed instances / cell area | 110,448 / 17,810 um2 | 120,553 / 20,203 um2 | |
+| wire length | 1.201 m | 1.301 m | |
+| port skew (sign-off; own check at SS, FF) | 23.2 ps; 25.3 ps | 26.9 ps; 27.3, 13.7 ps | own check within 30 ps: met |
+| spare modules / cells | 206 / 2,884 | 228 / 3,192 (own `spares-check`, every row point within 17.7 um of each kind, bound 20 um) | |
 
 ## Release 1.3 against release 1.2
 
@@ -313,31 +317,36 @@ Open in release 1.3:
 Closed in release 1.4: the five faults seen at the ports, each with a testbench run that fails on
 the RTL before the mends (commit b81f8f9) and passes after them (commit 4c3875a), on the compact RTL
 and release 1.0's alike; the update rate from 32 to 48 entries (135.5 to 146.5 per kcycle,
-`runs/release-1.4.rst`); the layout of the mended netlist on release 1.1's outline, pins and SRAM
-places, with its views (`views/spares`), spare list and map, routed picture, worst paths and IR
-drop (`runs/spares_paths.txt`, `runs/spares_ir.txt`), signed off with `--release` at commit
-bdfc67d with every own check passing; and the rebuild of releases 1.0 and 1.1 at commit 4bef987
-with their checksums.
+`runs/release-1.4.rst`); the floorplan check judging the placed netlist's utilization in every
+flow; the layout of the mended netlist at 52% starting utilization, with its views
+(`views/spares`, under `rebuilt`), spare list and map and routed picture, and every own check but
+the feed-point check passing; and the rebuild of releases 1.0 and 1.1 at commit 4bef987 with their
+checksums.
 
 Open in release 1.4:
 
-- Power on the workload run is 96.84 mW against release 1.3's target of below 95.68 mW. The
-  mends add 4,868 registers (31,181 against 26,313 at synthesis), most of them in the log
-  writer's deeper descriptor queue (7,263 registers in the log writer), which the 32 staging
-  slots of the requirements call for. The target set for release 1.3's netlist is not met by this
-  one, and no attempt at lower power was made.
-- The die keeps release 1.1's outline, so the mended netlist's 15,783 um2 of cells fill 58.7% of
-  the area outside macros, halos and keep-out, against the starting target for 14,020 um2 (52.1%).
-  The own floorplan check judges the starting utilization for the area the outline was sized for
-  (`outline_cell_area`) and reports the present one beside it.
-- The own spare-reach bound is 27 um (26 um in release 1.3): the far end of the channel between
-  the staging SRAM banks lies 26.41 um from the nearest tie cell in this placement.
-- Port registers stand at most 28.0 ps (SS) and 21.9 ps (FF) from the mean on routed wires, against
-  the own limit of 30: the clock stage's estimate of the late groups' long wires is off by up to
-  23 ps once routed (`runs/release-1.4.rst`).
-- Four mutants of sign-off's list (1, 91, 105, 108) survive the bench in the release run
-  (96.7% overall, 85.0% in control logic, against 85% and 70%); the mixed phase of the workload gives 530.4 lookups per kcycle against 534.1 before the mends, for
-  which the specification sets no bar.
+- The die is 51,760 um2 against the compact engine's goal of at most 49,000 um2. The mends add
+  1,763 um2 of cells, most of them in the log writer's deeper descriptor queue, which the 32
+  staging slots of the requirements call for, and the outline holds them at the required 52%
+  starting utilization. The goal is pending in sign-off (`signoff/pending`), so sign-off ends
+  SIGNOFF OPEN, and a run with `--release` fails on it.
+- Sign-off feeds the grid at the bump points of `signoff/kvu_engine_compact.sources.toml`, which
+  the power-grid stage wrote for release 1.1's die and which sign-off's `lock` check holds as they
+  are. They lie on this die's M9 straps, whose positions are unchanged, but form a 6 by 4 array
+  44.82 um apart over release 1.1's die, 9.72 um narrower and 6.48 um lower than this one, where
+  the grid stage now places one 46.44 um apart. The feed-point check (`make
+  compact-sources-check`) therefore fails, and the IR figure of release 1.4 rests on release 1.1's
+  bump points.
+- Power on the workload run is 96.09 mW against release 1.3's target of below 95.68 mW. The
+  mends add 4,868 registers (31,181 against 26,313 at synthesis), 7,263 of the log writer's
+  registers among them. The target set for release 1.3's netlist is not met by this one, and no
+  attempt at lower power was made.
+- Port registers stand at most 27.3 ps (SS) and 13.7 ps (FF) from the mean on routed wires, against
+  the own limit of 30, a small margin at SS.
+- Four mutants of sign-off's list (1, 91, 105, 108) survived the bench in the release run of commit
+  bdfc67d (96.7% overall, 85.0% in control logic, against 85% and 70%); the mixed phase of the
+  workload gives 530.4 lookups per kcycle against 534.1 before the mends, for which the
+  specification sets no bar.
 - In `load_edge` only GETs and DELETEs ran on the new table before the mends; the PUTs accepted at
   the same edges ran correctly, and the run keeps them.
 
@@ -368,8 +377,8 @@ and passes, so the script stays as it is.
 | `make checks`, `make eco-checks` | own checks of the frozen and the ECO database |
 | `make equiv`, `make equiv-eco` | equivalence of the placed netlist with the RTL, and of the ECO netlist with the RTL and the frozen netlist |
 | `make early` | early sign-off on the placed design |
-| `make signoff` | release 1.3: the compact database and release 1.3's layout of it with spare cells to GDS, its views and own checks, and its whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
-| `make spares`, `make spares-checks`, `make spares-views` | release 1.3's layout from the compact placement, its own checks and its hand-off views |
+| `make signoff` | release 1.4: the compact database and its layout with spare cells to GDS, the views, the feed-point check and own checks, and the whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make spares`, `make spares-checks`, `make spares-views` | the layout with spare cells from the compact placement (release 1.4), its own checks and its hand-off views |
 | `make spares-check`, `make spares-check-fault`, `make spares-report` | the own spare check on the final DEF, the same check failing on two broken copies, and the spare list and map |
 | `make hold-spares`, `make excerpts-spares` | the hold account of release 1.3 against release 1.2, and its worst paths and IR drop from its sign-off run (`SPARES_RUN`) |
 | `make bench-compact-trace` | the workload run at another in-flight entry count with counters of where updates wait (`BENCH_ENTRIES`) |
