@@ -700,7 +700,9 @@ It was done after those trials had run and before the first routed build.
      - Sites in the channel between the staging SRAM banks are 25.9 um from the nearest spare,
        against the 20 um first planned.
      - minor
-     - The plan states 26 um there, and the check holds that bound.
+     - Release 1.3's plan stated 26 um there. On release 1.4's larger die, squares with a fifth of
+       their area in rows get a module, every site lies within 17.7 um, and the check holds the
+       20 um bound.
      - ``make spares-check``
      - Closed
    * - P9

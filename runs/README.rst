@@ -68,6 +68,11 @@ run 2                07528c4, PASS
                      ``--record`` on the
                      figure checks,
                      9e041ae
+``release-1.4.rst``  release 1.4 on its   +78.8     0         +6.1        0            0      36,857
+                     own outline, whole
+                     with ``--release``,
+                     a68f7a6, FAIL (die
+                     goal, pending)
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 The rows of releases 1.3 and 1.4 take their area from sign-off's cell and SRAM area.

@@ -193,3 +193,28 @@ A clone of commit 9e041ae with an empty build folder built the compact database 
 4896cb51099d5e64e5c39bc06bfc8a19), the layout with spare cells (264e557bf399b3a52e6789f7e7a8e344)
 and its views in 29 minutes, byte for byte those of the working build and the committed views.
 
+The clone was then brought forward to commit a68f7a6, which adds the recorded figures, this
+record, the README and the routed picture of that same layout, and changes no input of the build.
+There ``make signoff SIGNOFF_ARGS=--release`` ran in 65 minutes on that build. All nine own checks
+passed (port registers at most 27.3 ps at SS and 13.7 ps at FF from the mean, spares within
+17.69 um), and the feed-point check failed::
+
+    FAIL signoff/kvu_engine_compact.sources.toml differs from build/compact/flow/power_sources.toml
+
+The grid stage of this die places its 6 by 4 bumps 46.44 um apart, while the sign-off
+configuration keeps release 1.1's points, 44.82 um apart, which sign-off's ``lock`` check holds.
+They lie on this die's M9 straps, since the straps' positions are unchanged, so sign-off fed the
+grid at them. Sign-off ended::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 51760 (at most 49000) [open: 51,760 um2 against the compact engine's goal ...]
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL kvu_engine-spares (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+With ``--release`` an open item fails, so the pending die goal is the only failure, and every other
+check passed with the release bars. The run's figures equal the recorded ones. Static IR drop is
+1.17% of VDD and 0.97% of VSS at release 1.1's bump points. Mutants caught are 96.7% overall and
+85.0% in control logic (survivors 1, 91, 105 and 108, as at commit bdfc67d), and coverage is
+99.85% of lines and 99.67% of branches. ``make excerpts-spares`` cut ``runs/spares_paths.txt`` and
+``runs/spares_ir.txt`` from this run. No whole run without ``--release``, which would end SIGNOFF
+OPEN with the die goal on the pending list, was made.

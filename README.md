@@ -24,8 +24,13 @@ release 1.3's flow on an outline sized for its own cells at the required 52% sta
 278.640 x 185.760 um (51,760 um2), with the pins on the same edges in the same order. The die
 misses the compact engine's goal of at most 49,000 um2, which is pending in sign-off
 (`signoff/pending`), and stays within the limit of 54,196 um2. It is signed off as
-`kvu_engine-spares` (`make signoff`). The release run with `--release` is recorded in
-`runs/release-1.4.rst`, section Sign-off.
+`kvu_engine-spares` (`make signoff`). **Release 1.4 is commit a68f7a6.** There `make signoff
+SIGNOFF_ARGS=--release`, in a clone whose layout and views were built from committed files into an
+empty build folder, ended `SIGNOFF FAIL kvu_engine-spares: 30 passed; failed: goals` (antenna,
+levels and faults not applicable): with `--release` the pending die goal fails, and every other
+check passed with the release bars. All nine own checks passed, and the feed-point check failed
+(below). The layout of commit bdfc67d, which kept release 1.1's outline at 58.7% starting
+utilization and passed with `--release`, is superseded (`runs/release-1.4.rst`).
 
 Release 1.0 and its kit-update ECO are no longer delivered. The mends change files that release
 1.0's RTL shares with the compact RTL, so its frozen database no longer rebuilds from later commits;
@@ -245,7 +250,7 @@ the compact database's timing and IR reports and the flow's setup figure set aga
 (`runs/reports.rst`, section Compact database), and the hold account of both releases
 (`runs/hold.rst`).
 
-Open: no sign-off item is open or pending. The frozen rows of `runs/signoff.csv` are those of
+Open in releases 1.0 and 1.1: no sign-off item was open or pending. The frozen rows of `runs/signoff.csv` are those of
 run 2 of the first pass (commit 07528c4) and were not written again with `--record`; the frozen
 database's release runs at 6d4dd25 and 104cc75 compared its figures with them and found them
 within 2%. The instance count stays far above its estimate (below). The repository keeps no tags,
@@ -319,8 +324,10 @@ the RTL before the mends (commit b81f8f9) and passes after them (commit 4c3875a)
 and release 1.0's alike; the update rate from 32 to 48 entries (135.5 to 146.5 per kcycle,
 `runs/release-1.4.rst`); the floorplan check judging the placed netlist's utilization in every
 flow; the layout of the mended netlist at 52% starting utilization, with its views
-(`views/spares`, under `rebuilt`), spare list and map and routed picture, and every own check but
-the feed-point check passing; and the rebuild of releases 1.0 and 1.1 at commit 4bef987 with their
+(`views/spares`, under `rebuilt`), spare list and map, routed picture, worst paths and IR drop
+(`runs/spares_paths.txt`, `runs/spares_ir.txt`, VDD 1.17%), and every own check but the feed-point
+check passing; its release run at commit a68f7a6, failing only on the pending die goal; and the
+rebuild of releases 1.0 and 1.1 at commit 4bef987 with their
 checksums.
 
 Open in release 1.4:
@@ -343,8 +350,8 @@ Open in release 1.4:
   attempt at lower power was made.
 - Port registers stand at most 27.3 ps (SS) and 13.7 ps (FF) from the mean on routed wires, against
   the own limit of 30, a small margin at SS.
-- Four mutants of sign-off's list (1, 91, 105, 108) survived the bench in the release run of commit
-  bdfc67d (96.7% overall, 85.0% in control logic, against 85% and 70%); the mixed phase of the
+- Four mutants of sign-off's list (1, 91, 105, 108) survive the bench in the release run (96.7%
+  overall, 85.0% in control logic, against 85% and 70%); the mixed phase of the
   workload gives 530.4 lookups per kcycle against 534.1 before the mends, for which the
   specification sets no bar.
 - In `load_edge` only GETs and DELETEs ran on the new table before the mends; the PUTs accepted at
