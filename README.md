@@ -24,7 +24,8 @@ release 1.3's flow on an outline sized for its own cells at the required 52% sta
 278.640 x 185.760 um (51,760 um2), with the pins on the same edges in the same order. The die
 misses the compact engine's goal of at most 49,000 um2, which is pending in sign-off
 (`signoff/pending`), and stays within the limit of 54,196 um2. It is signed off as
-`kvu_engine-spares` (`make signoff`). **Release 1.4 is commit a68f7a6.** There `make signoff
+`kvu_engine-spares` (`make signoff`); its routed layout is `doc/images/kvu_engine_spares_routed.png`
+and its spare map `doc/images/kvu_engine_spares_map.png`. **Release 1.4 is commit a68f7a6.** There `make signoff
 SIGNOFF_ARGS=--release`, in a clone whose layout and views were built from committed files into an
 empty build folder, ended `SIGNOFF FAIL kvu_engine-spares: 30 passed; failed: goals` (antenna,
 levels and faults not applicable): with `--release` the pending die goal fails, and every other
