@@ -78,6 +78,7 @@ module kvu_axi_mem
   int unsigned jitter = 0;
   bit interleave = 0;
   int read_latency = READ_LATENCY;
+  int write_latency = WRITE_LATENCY;
   int unsigned error_percent[4] = '{0, 0, 0, 0};
   int error_countdown[4] = '{-1, -1, -1, -1};
   // After a countdown failure, the next failure comes this many accesses later (0 for none)
@@ -348,7 +349,7 @@ module kvu_axi_mem
         if (access.strobe[i] !== expected)
           violation($sformatf("wstrb %h to %h, expected %h", access.strobe[i], access.address, expected));
       end
-      access.due = jittered(access.accepted + WRITE_LATENCY);
+      access.due = jittered(access.accepted + write_latency);
       if (access.due <= cycle) access.due = cycle + 1;
       if (access.due <= last_write_due[access.id]) access.due = last_write_due[access.id] + 1;
       last_write_due[access.id] = access.due;

@@ -2205,6 +2205,193 @@ module kvu_tb;
     end
   endtask
 
+  // GETs on eight empty buckets of one cache set, with reads answered three cycles after their
+  // address and a retry limit that never ends a request. Each stream sends 1,200 GETs back to
+  // back, each to one of seven of the buckets drawn at random, with one GET of the eighth as its
+  // 51st request. Fills of the set then follow each other closely, so that a line can be
+  // overwritten before its entry reads it, and an entry whose lookups keep going stale holds its
+  // way. Every GET must complete NOT_FOUND; the run fails when none completes for 3,000 cycles
+  // while GETs are open. +stale_latency, +stale_streams and +stale_gets change the three numbers.
+  localparam longint SET_STALE_QUIET = 3000;
+  localparam int SET_STALE_STREAMS = 20;
+  localparam int SET_STALE_GETS = 1200;
+
+  task automatic test_set_stale();
+    logic [127:0] keys[8];
+    int order[8];
+    int pick;
+    int swap;
+    int set;
+    longint sent;
+    int open_count;
+    int usual_latency;
+    int latency;
+    int streams;
+    int gets;
+    longint quiet_since;
+    int done_before;
+    latency = 3;
+    streams = SET_STALE_STREAMS;
+    gets = SET_STALE_GETS;
+    void'($value$plusargs("stale_gets=%d", gets));
+    void'($value$plusargs("stale_latency=%d", latency));
+    void'($value$plusargs("stale_streams=%d", streams));
+    usual_latency = u_mem.read_latency;
+    configure(make_config(11, TABLE_BASE, LOG_BASE, LOG_BYTES, 255));
+    u_mem.read_latency = latency;
+    for (int stream = 0; stream < streams; stream++) begin
+      set = (5 + 41 * stream) % 256;
+      for (int i = 0; i < 8; i++) begin
+        keys[i] = find_key(34'h7ff, 34'(set + 256 * i), 0, 0);
+        order[i] = i;
+      end
+      for (int i = 7; i > 0; i--) begin
+        pick = int'(random.below(i + 1));
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+      wait_idle();
+      for (int i = 0; i < gets; i++) begin
+        if (i == 50) begin
+          send(new_request(OP_GET, keys[order[7]], 0, 0));
+        end else begin
+          pick = int'(random.below(7));
+          send(new_request(OP_GET, keys[order[pick]], 0, 0));
+        end
+      end
+      sent = cycle;
+      quiet_since = cycle;
+      done_before = status_count[ST_NOT_FOUND];
+      while ((send_queue.size() > 0 || sending || outstanding.size() > 0) && cycle < quiet_since + SET_STALE_QUIET) begin
+        @(posedge clk);
+        if (status_count[ST_NOT_FOUND] != done_before) begin
+          done_before = status_count[ST_NOT_FOUND];
+          quiet_since = cycle;
+        end
+      end
+      open_count = outstanding.size() + send_queue.size() + int'(sending);
+      if (open_count > 0) begin
+        fail($sformatf("%0d of %0d GETs on 8 buckets of set %0d still open, none completed in the last %0d cycles",
+                       open_count, gets, set, SET_STALE_QUIET));
+        finish_bench();
+      end
+      $display("set_stale: %0d GETs on 8 buckets of set %0d done in %0d cycles", gets, set,
+               cycle - sent);
+    end
+    if (status_count[ST_NOT_FOUND] != streams * gets)
+      fail($sformatf("%0d of %0d GETs completed NOT_FOUND", status_count[ST_NOT_FOUND], streams * gets));
+    wait_idle();
+    u_mem.read_latency = usual_latency;
+  endtask
+
+  // Batches of four requests on each of 27 to 39 buckets of one cache set, queued back to back,
+  // with reads answered one to three cycles after their address and writes one cycle after their
+  // data. Half of the batches are GETs alone, the others mix GETs, PUTs and DELETEs. Table sizes
+  // of 2^13 and 2^14 buckets and retry limits of 15 and 255 alternate (a table of 2^13 buckets
+  // has 32 in a set, which caps the count). Every batch must finish within 20,000 cycles.
+  // +batches=N sets the count (default 100).
+  localparam longint SET_BATCH_BOUND = 20000;
+
+  task automatic test_set_batches();
+    logic [127:0] keys[$];
+    logic [127:0] key;
+    logic [33:0] bucket;
+    bit taken[logic [33:0]];
+    int order[64];
+    int swap;
+    kvu_request batch[$];
+    kvu_request request;
+    int batches;
+    int buckets;
+    int set;
+    int table_bits;
+    int pick;
+    int kind;
+    bit mixed;
+    longint sent;
+    longint longest;
+    int open_count;
+    int usual_latency;
+    int usual_jitter;
+    int usual_write_latency;
+    batches = 100;
+    void'($value$plusargs("batches=%d", batches));
+    usual_latency = u_mem.read_latency;
+    usual_jitter = u_mem.jitter;
+    usual_write_latency = u_mem.write_latency;
+    longest = 0;
+    for (int number = 0; number < batches; number++) begin
+      if (number % 4 == 0) begin
+        table_bits = (number % 8 == 0) ? 13 : 14;
+        wait_idle();
+        u_mem.read_latency = usual_latency;
+        u_mem.jitter = usual_jitter;
+        u_mem.write_latency = usual_write_latency;
+        configure(make_config(table_bits, TABLE_BASE, LOG_BASE, LOG_BYTES, (number % 16 < 8) ? 15 : 255));
+        retry_limit_allowed = number % 16 < 8;
+        u_mem.read_latency = 1;
+        u_mem.jitter = 2;
+        u_mem.write_latency = 1;
+      end
+      buckets = 27 + int'(random.below(13));
+      set = int'(random.below(256));
+      mixed = number % 2 == 1;
+      keys.delete();
+      taken.delete();
+      if (buckets > (1 << (table_bits - 8))) buckets = 1 << (table_bits - 8);
+      while (keys.size() < buckets) begin
+        key = find_key(34'h0ff, 34'(set), 0, 0);
+        bucket = bucket_of(key) & table_mask();
+        if (!taken.exists(bucket)) begin
+          taken[bucket] = 1;
+          keys.push_back(key);
+        end
+      end
+      batch.delete();
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int i = 0; i < buckets; i++) order[i] = i;
+        for (int i = buckets - 1; i > 0; i--) begin
+          pick = int'(random.below(i + 1));
+          swap = order[i];
+          order[i] = order[pick];
+          order[pick] = swap;
+        end
+        for (int i = 0; i < buckets; i++) begin
+          kind = int'(random.below(4));
+          if (!mixed) kind = 0;
+          case (kind)
+            1: request = new_request(OP_PUT, keys[order[i]], 32, 0);
+            2: request = new_request(OP_DELETE, keys[order[i]], 0, 0);
+            default: request = new_request(OP_GET, keys[order[i]], 0, 0);
+          endcase
+          batch.push_back(request);
+        end
+      end
+      wait_idle();
+      foreach (batch[i]) send(batch[i]);
+      sent = cycle;
+      while ((send_queue.size() > 0 || sending || outstanding.size() > 0) && cycle < sent + SET_BATCH_BOUND)
+        @(posedge clk);
+      open_count = outstanding.size() + send_queue.size() + int'(sending);
+      if (open_count > 0) begin
+        fail($sformatf("batch %0d: %0d of %0d requests on %0d buckets of set %0d still open %0d cycles after they were queued",
+                       number, open_count, 4 * buckets, buckets, set, SET_BATCH_BOUND));
+        finish_bench();
+      end
+      if (verbose) $display("set_batches: batch %0d, %0d requests on %0d buckets of set %0d done in %0d cycles",
+                            number, 4 * buckets, buckets, set, cycle - sent);
+      if (cycle - sent > longest) longest = cycle - sent;
+    end
+    retry_limit_allowed = 0;
+    $display("set_batches: %0d batches, longest %0d cycles", batches, longest);
+    $display("FIGURE set_batch_longest_cycles %0d", longest);
+    wait_idle();
+    u_mem.read_latency = usual_latency;
+    u_mem.jitter = usual_jitter;
+    u_mem.write_latency = usual_write_latency;
+  endtask
+
   // The sticky error flag in the first loads after a ring reset. A load at the fourth to ninth
   // ring_clk edge after the reset takes the default frame, shifted once for each edge past the fourth.
   task automatic test_ring_error();
@@ -2369,6 +2556,8 @@ module kvu_tb;
       "load_edge": test_load_edge();
       "delete_stream": test_delete_stream();
       "set_fill": test_set_fill();
+      "set_stale": test_set_stale();
+      "set_batches": test_set_batches();
       "ring_error": test_ring_error();
       "write_stall": test_write_stall();
       default: fail($sformatf("unknown test %s", test_name));

@@ -429,14 +429,15 @@ module kvu_inflight_table
         write_slot[entry] <= 1'b0;
       end
 
-      // The first fill beat clears its own way's valid bits, which must not evict the entry
+      // The entry's own fill beats rewrite its way's tag, which must not evict the entry: the
+      // first beat makes the line present, and the second keeps it so
       if (update_hit[entry]) begin
         present[entry] <= d_present && !update_evict_hit[entry];
         way[entry] <= d_way;
       end else if (fill_first_hit[entry] && s_fill_written) begin
         present[entry] <= 1'b1;
         way[entry] <= s_fill_way;
-      end else if (evict_hit[entry]) begin
+      end else if (evict_hit[entry] && !(fill_last_hit[entry] && s_fill_written)) begin
         present[entry] <= 1'b0;
       end
 
@@ -487,21 +488,51 @@ module kvu_inflight_table
   end
 
   // Reissue request, picked a cycle ahead
+  // Entries that hold a freshly filled line go first, since other fills of their set wait for
+  // them, and within each group the search starts above the entry last granted. A fixed order
+  // would let low entries that keep coming back to a reissue hold off a high entry for as long
+  // as they last.
   logic reissue_pending;
   logic [ENTRY_BITS-1:0] reissue_pick;
+  logic [ENTRY_BITS-1:0] reissue_last;
+  logic [INFLIGHT_ENTRIES-1:0] reissue_vector;
+  logic [INFLIGHT_ENTRIES-1:0] reissue_held;
+  logic [INFLIGHT_ENTRIES-1:0] reissue_group;
+  logic [INFLIGHT_ENTRIES-1:0] reissue_above;
+  logic [ENTRY_BITS-1:0] reissue_next;
+
+  always_comb begin
+    for (int entry = 0; entry < INFLIGHT_ENTRIES; entry++) begin
+      reissue_vector[entry] = state[entry] == ST_REISSUE;
+      reissue_held[entry] = reissue_vector[entry] && fresh[entry] && present[entry];
+    end
+    reissue_group = (reissue_held != '0) ? reissue_held : reissue_vector;
+    for (int entry = 0; entry < INFLIGHT_ENTRIES; entry++) begin
+      reissue_above[entry] = reissue_group[entry] && ENTRY_BITS'(entry) > reissue_last;
+    end
+    reissue_next = '0;
+    for (int entry = INFLIGHT_ENTRIES - 1; entry >= 0; entry--) begin
+      if (reissue_group[entry]) begin
+        reissue_next = ENTRY_BITS'(entry);
+      end
+    end
+    for (int entry = INFLIGHT_ENTRIES - 1; entry >= 0; entry--) begin
+      if (reissue_above[entry]) begin
+        reissue_next = ENTRY_BITS'(entry);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reissue_pending <= 1'b0;
       reissue_pick <= '0;
+      reissue_last <= '0;
     end else begin
-      reissue_pending <= 1'b0;
-      reissue_pick <= '0;
-      for (int entry = INFLIGHT_ENTRIES - 1; entry >= 0; entry--) begin
-        if (state[entry] == ST_REISSUE) begin
-          reissue_pending <= 1'b1;
-          reissue_pick <= ENTRY_BITS'(entry);
-        end
+      reissue_pending <= reissue_vector != '0;
+      reissue_pick <= reissue_next;
+      if (grant_reissue) begin
+        reissue_last <= reissue_pick;
       end
     end
   end
