@@ -284,13 +284,22 @@ a fill or by a commit to an evicted bucket, marks every entry on that set and
 way as evicted.
 
 A line that a fill has just written is held for its entry until that entry has
-looked it up with a result that is not stale. A fill's first beat takes the
+looked it up with a result that is not stale. The hold starts at the fill's
+first beat and lasts through its second, whose tag write marks other entries
+on the way as evicted but not the filling entry. A fill's first beat takes the
 other way when the replacement bit names a held way, and is dropped when both
 ways of the set are held, so that its entry fills again later. Without this,
-with a memory that answers reads in one cycle, fills to a set of six or more
-busy buckets evict each other's lines before any entry reads its own, and the
-GETs never finish. Commits still install in the way the replacement bit
+with a memory that answers reads in a few cycles, fills to a set of six or
+more busy buckets evict each other's lines before any entry reads its own, and
+the GETs never finish. Commits still install in the way the replacement bit
 names, because each of them ends a request.
+
+Entries waiting to reissue are picked a cycle ahead: first those that hold a
+line just filled for them, since other fills of their set wait for those
+lines, and within each group in round-robin order, starting above the entry
+granted last. With the lowest-numbered entry first, entries that keep missing
+and refilling take every reissue, a holder above them never looks its line up,
+and its set stays blocked.
 
 Commit
 ~~~~~~
