@@ -130,11 +130,19 @@ compact-checks:
 
 # Sign-off of the compact database. The release's frozen database is built too, since the compact
 # configuration holds its ports and pin order to it.
-.PHONY: compact-sources-check signoff-compact
+# The committed feed points are the grid stage's for the die of the release: make
+# compact-sources-update writes them (a comment line, then the grid's file), and
+# compact-sources-check fails when they differ.
+.PHONY: compact-sources-check compact-sources-update signoff-compact
 compact-sources-check: $(COMPACT_FLOW)/power_sources.toml
 	@tail -n +2 signoff/kvu_engine_compact.sources.toml | cmp -s - $(COMPACT_FLOW)/power_sources.toml \
 	    && echo "PASS feed points of signoff/kvu_engine_compact.sources.toml equal the grid's" \
 	    || { echo "FAIL signoff/kvu_engine_compact.sources.toml differs from $(COMPACT_FLOW)/power_sources.toml"; exit 1; }
+
+compact-sources-update: $(COMPACT_FLOW)/power_sources.toml
+	@{ head -n 1 signoff/kvu_engine_compact.sources.toml; cat $(COMPACT_FLOW)/power_sources.toml; } > signoff/kvu_engine_compact.sources.toml.new
+	@mv signoff/kvu_engine_compact.sources.toml.new signoff/kvu_engine_compact.sources.toml
+	@echo "wrote signoff/kvu_engine_compact.sources.toml from $(COMPACT_FLOW)/power_sources.toml"
 
 # Its hand-off views are built first, since the configuration compares the committed ones with them.
 COMPACT_VIEWS = VIEW_DB=$(COMPACT_FLOW)/final.odb VIEW_NAME=kvu_engine_compact

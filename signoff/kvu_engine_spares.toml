@@ -36,12 +36,13 @@ name = "FF"
 role = "fast"
 rcx = "build/kit/rcx_patterns.rules"
 
-# The ports, pin shapes, pin order and outline are release 1.1's (the SRAM places are held by the
-# own outline check).
+# The ports, pin shapes, pin order and outline are those of the compact database built from the
+# same commit, whose outline is sized for its cells (the SRAM places are held by the own outline
+# check).
 [frozen]
 start = "build/compact/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the layout with spare cells adds spares in free rows and has a clock tree, routing and hold buffers of its own, on the compact engine's floorplan, whose ports, pins and outline are release 1.1's"
+reason = "the layout with spare cells adds spares in free rows and has a clock tree, routing and hold buffers of its own, on the floorplan of the compact database built from the same commit, whose ports, pins and outline it keeps"
 
 # modes
 
