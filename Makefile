@@ -41,7 +41,7 @@ help:
 	@echo "make bench-compact  every testbench run on the compact RTL"
 	@echo "make synth-compact compact compact-checks   the compact engine: synthesis, layout to GDS, own checks"
 	@echo "make hazard         directed hazard runs (HAZARD_FILES=\"-f compact/files.f\" for the compact RTL)"
-	@echo "make signoff        release 1.4: the compact engine laid out with spare cells to GDS, its own checks and its whole sign-off run"
+	@echo "make signoff        release 1.5: the compact engine laid out with spare cells to GDS, its own checks and its whole sign-off run"
 	@echo "make signoff-recovery   release 1.2's database, its own checks and its whole sign-off run"
 	@echo "make signoff-compact   release 1.1's compact database, its own checks and its whole sign-off run"
 	@echo "make recovery recovery-checks   release 1.2's layout from the compact placement, and its own checks"
@@ -135,8 +135,8 @@ sources-check: $(FLOW_BUILD)/power_sources.toml
 	    && echo "PASS feed points of signoff/kvu_engine.sources.toml equal the grid's" \
 	    || { echo "FAIL signoff/kvu_engine.sources.toml differs from $(FLOW_BUILD)/power_sources.toml"; exit 1; }
 
-# Release 1.4 signs off the compact engine's layout with spare cells (signoff-spares), as release 1.3
-# did before the RTL mends; release 1.2 signed off its second layout (signoff-recovery) and release 1.1
+# Release 1.5 signs off the compact engine's layout with spare cells (signoff-spares), as releases 1.3
+# and 1.4 did for their RTL; release 1.2 signed off its second layout (signoff-recovery) and release 1.1
 # its first (signoff-compact). Release 1.0's frozen database, then the kit update on it, are signed off by
 # signoff-release-1.0; each sign-off runs alone, since one run of this block takes most of the
 # machine's memory.

@@ -36,13 +36,13 @@ name = "FF"
 role = "fast"
 rcx = "build/kit/rcx_patterns.rules"
 
-# The ports, pin shapes, pin order and outline are those of the compact database built from the
-# same commit, whose outline is sized for its cells (the SRAM places are held by the own outline
-# check).
+# The ports, pin shapes, pin order and outline are those of the placed compact database of the
+# same commit, from which the layout starts and whose outline is sized for its cells (the SRAM
+# places are held by the own outline check).
 [frozen]
-start = "build/compact/flow/final.def"
+start = "build/compact/flow/place.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the layout with spare cells adds spares in free rows and has a clock tree, routing and hold buffers of its own, on the floorplan of the compact database built from the same commit, whose ports, pins and outline it keeps"
+reason = "the layout with spare cells starts from the placed compact database of the same commit and adds spares in free rows, a clock tree, routing and hold buffers of its own, keeping that database's ports, pins and outline"
 
 # modes
 

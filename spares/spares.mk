@@ -87,15 +87,15 @@ spares-check-fault: $(SPARES_CHECK_DEF)
 spares-report: $(SPARES_FLOW)/final.def
 	@mkdir -p runs doc/images
 	python3 scripts/spare_report.py $< runs/spare_list.csv doc/images/kvu_engine_spares_map.png \
-	    --title "kvu_engine release 1.4: spare modules in the routed layout"
+	    --title "kvu_engine release 1.5: spare modules in the routed layout"
 
 # Own checks of the database with spare cells
-# The outline, pins, pin order and SRAM places are held to the compact database's DEF; floorplan
+# The outline, pins, pin order and SRAM places are held to the placed compact database's DEF; floorplan
 # and placement checks are the compact engine's, since the databases share them.
 
 .PHONY: spares-check-frozen spares-check-banned spares-scan-shift spares-check-targets spares-checks
-spares-check-frozen: $(SPARES_FLOW)/final.def $(COMPACT_FLOW)/final.def
-	python3 scripts/check_outline.py $(COMPACT_FLOW)/final.def $(SPARES_FLOW)/final.def
+spares-check-frozen: $(SPARES_FLOW)/final.def $(COMPACT_FLOW)/place.def
+	python3 scripts/check_outline.py $(COMPACT_FLOW)/place.def $(SPARES_FLOW)/final.def
 
 spares-check-banned: $(KIT_BUILD)/banned_cells.txt $(SPARES_FLOW)/final.def
 	@set -o pipefail; python3 scripts/check_banned.py $(SPARES_FLOW)/final.def --banned $(KIT_BUILD)/banned_cells.txt | tail -1
@@ -126,7 +126,7 @@ SPARES_VIEWS = VIEW_DB=$(SPARES_FLOW)/final.odb VIEW_NAME=kvu_engine_spares VIEW
 spares-views: spares
 	$(MAKE) --no-print-directory views $(SPARES_VIEWS)
 
-signoff-spares: spares $(COMPACT_FLOW)/final.def
+signoff-spares: spares $(COMPACT_FLOW)/place.def
 	@status=0; \
 	$(MAKE) --no-print-directory views $(SPARES_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory compact-sources-check || status=1; \
@@ -148,4 +148,4 @@ SPARES_RUN ?= build/signoff/kvu_engine-spares
 excerpts-spares:
 	python3 scripts/path_excerpts.py $(SPARES_RUN) > runs/spares_paths.txt.new && mv runs/spares_paths.txt.new runs/spares_paths.txt
 	python3 scripts/ir_report.py $(SPARES_RUN) $(SPARES_FLOW)/final.def signoff/kvu_engine_compact.sources.toml doc/images/ir_spares.png \
-	    --title "Release 1.4 database, static IR drop at the workload's power (TT)" > runs/spares_ir.txt.new && mv runs/spares_ir.txt.new runs/spares_ir.txt
+	    --title "Release 1.5 database, static IR drop at the workload's power (TT)" > runs/spares_ir.txt.new && mv runs/spares_ir.txt.new runs/spares_ir.txt
