@@ -201,10 +201,11 @@ passed (port registers at most 27.3 ps at SS and 13.7 ps at FF from the mean, sp
 
     FAIL signoff/kvu_engine_compact.sources.toml differs from build/compact/flow/power_sources.toml
 
-The grid stage of this die places its 6 by 4 bumps 46.44 um apart, while the sign-off
-configuration keeps release 1.1's points, 44.82 um apart, which sign-off's ``lock`` check holds.
-They lie on this die's M9 straps, since the straps' positions are unchanged, so sign-off fed the
-grid at them. Sign-off ended::
+The grid stage of this die places its 6 by 4 bumps 46.44 um apart, while the feed-point file that
+the sign-off configuration includes still held release 1.1's points, 44.82 um apart; that file is
+the project's own and was not written again for this die. The old points lie on this die's M9
+straps, since the straps' positions are unchanged, so sign-off fed the grid at them. Release 1.5
+writes the file from the grid stage (``make compact-sources-update``). Sign-off ended::
 
     FAIL  goals        4 of 5 items passed, 0 s
             fail die_area_um2: 51760 (at most 49000) [open: 51,760 um2 against the compact engine's goal ...]

@@ -23,14 +23,13 @@ on the RTL before the mends and passes after them. The mended compact netlist is
 release 1.3's flow on an outline sized for its own cells at the required 52% starting utilization,
 278.640 x 185.760 um (51,760 um2), with the pins on the same edges in the same order. The die
 misses the compact engine's goal of at most 49,000 um2, which is pending in sign-off
-(`signoff/pending`), and stays within the limit of 54,196 um2. It is signed off as
-`kvu_engine-spares` (`make signoff`); its routed layout is `doc/images/kvu_engine_spares_routed.png`
-and its spare map `doc/images/kvu_engine_spares_map.png`. **Release 1.4 is commit a68f7a6.** There `make signoff
-SIGNOFF_ARGS=--release`, in a clone whose layout and views were built from committed files into an
-empty build folder, ended `SIGNOFF FAIL kvu_engine-spares: 30 passed; failed: goals` (antenna,
-levels and faults not applicable): with `--release` the pending die goal fails, and every other
-check passed with the release bars. All nine own checks passed, and the feed-point check failed
-(below). The layout of commit bdfc67d, which kept release 1.1's outline at 58.7% starting
+(`signoff/pending`), and stays within the limit of 54,196 um2. **Release 1.4 is not signed off**:
+no whole sign-off run of it passed. **Release 1.4 is commit a68f7a6.** There `make signoff
+SIGNOFF_ARGS=--release` (configuration `kvu_engine-spares`), in a clone whose layout and views were
+built from committed files into an empty build folder, ended `SIGNOFF FAIL kvu_engine-spares: 30
+passed; failed: goals` (antenna, levels and faults not applicable): with `--release` the pending
+die goal fails, and every other check passed with the release bars. All nine own checks passed,
+and the feed-point check failed (below). Release 1.5 replaces its layout. The layout of commit bdfc67d, which kept release 1.1's outline at 58.7% starting
 utilization and passed with `--release`, is superseded (`runs/release-1.4.rst`).
 
 Release 1.0 and its kit-update ECO are no longer delivered. The mends change files that release
@@ -338,13 +337,13 @@ Open in release 1.4:
   staging slots of the requirements call for, and the outline holds them at the required 52%
   starting utilization. The goal is pending in sign-off (`signoff/pending`), so sign-off ends
   SIGNOFF OPEN, and a run with `--release` fails on it.
-- Sign-off feeds the grid at the bump points of `signoff/kvu_engine_compact.sources.toml`, which
-  the power-grid stage wrote for release 1.1's die and which sign-off's `lock` check holds as they
-  are. They lie on this die's M9 straps, whose positions are unchanged, but form a 6 by 4 array
-  44.82 um apart over release 1.1's die, 9.72 um narrower and 6.48 um lower than this one, where
-  the grid stage now places one 46.44 um apart. The feed-point check (`make
-  compact-sources-check`) therefore fails, and the IR figure of release 1.4 rests on release 1.1's
-  bump points.
+- Sign-off fed the grid at the bump points of `signoff/kvu_engine_compact.sources.toml`, which
+  the power-grid stage wrote for release 1.1's die and which were not written again for this one.
+  They lie on this die's M9 straps, whose positions are unchanged, but form a 6 by 4 array 44.82 um
+  apart over release 1.1's die, 9.72 um narrower and 6.48 um lower than this one, where the grid
+  stage places one 46.44 um apart. The feed-point check (`make compact-sources-check`) therefore
+  failed, and the IR figure of release 1.4 rests on release 1.1's bump points (mended in release
+  1.5).
 - Power on the workload run is 96.09 mW against release 1.3's target of below 95.68 mW. The
   mends add 4,868 registers (31,181 against 26,313 at synthesis), 7,263 of the log writer's
   registers among them. The target set for release 1.3's netlist is not met by this one, and no
@@ -385,8 +384,9 @@ and passes, so the script stays as it is.
 | `make checks`, `make eco-checks` | own checks of the frozen and the ECO database |
 | `make equiv`, `make equiv-eco` | equivalence of the placed netlist with the RTL, and of the ECO netlist with the RTL and the frozen netlist |
 | `make early` | early sign-off on the placed design |
-| `make signoff` | release 1.4: the compact database and its layout with spare cells to GDS, the views, the feed-point check and own checks, and the whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
-| `make spares`, `make spares-checks`, `make spares-views` | the layout with spare cells from the compact placement (release 1.4), its own checks and its hand-off views |
+| `make signoff` | release 1.5: the placed compact database and its layout with spare cells to GDS, the views, the feed-point check and own checks, and the whole sign-off run (`SIGNOFF_ARGS` passes `--record` or `--release`) |
+| `make compact-sources-check`, `make compact-sources-update` | the committed feed points against the grid stage's, and writing them from it |
+| `make spares`, `make spares-checks`, `make spares-views` | the layout with spare cells from the compact placement (release 1.5), its own checks and its hand-off views |
 | `make spares-check`, `make spares-check-fault`, `make spares-report` | the own spare check on the final DEF, the same check failing on two broken copies, and the spare list and map |
 | `make hold-spares`, `make excerpts-spares` | the hold account of release 1.3 against release 1.2, and its worst paths and IR drop from its sign-off run (`SPARES_RUN`) |
 | `make bench-compact-trace` | the workload run at another in-flight entry count with counters of where updates wait (`BENCH_ENTRIES`) |
