@@ -93,7 +93,7 @@ spares-report: $(SPARES_FLOW)/final.def
 # The outline, pins, pin order and SRAM places are held to the placed compact database's DEF; floorplan
 # and placement checks are the compact engine's, since the databases share them.
 
-.PHONY: spares-check-frozen spares-check-banned spares-scan-shift spares-check-targets spares-checks
+.PHONY: spares-check-frozen spares-check-frozen-fault spares-check-banned spares-scan-shift spares-check-targets spares-checks
 spares-check-frozen: $(SPARES_FLOW)/final.def $(COMPACT_FLOW)/place.def
 	python3 scripts/check_outline.py $(COMPACT_FLOW)/place.def $(SPARES_FLOW)/final.def
 
@@ -107,8 +107,19 @@ spares-check-targets: $(SPARES_FLOW)/final.odb
 	TARGETS_SETTINGS=spares/flow/settings.tcl $(MAKE) --no-print-directory check-targets CHECKS_BUILD=$(SPARES_CHECKS_BUILD) \
 	    TARGETS_DB=$(SPARES_FLOW)/final.odb
 
+# The outline check must fail on a copy of the placed compact DEF with one SRAM or one pin moved
+spares-check-frozen-fault: $(COMPACT_FLOW)/place.def
+	@mkdir -p $(SPARES_CHECKS_BUILD)
+	@sed -E '0,/(fakeram[^ ]* \+ [A-Z]+ \( )([0-9]+)/s//\11\2/' $< > $(SPARES_CHECKS_BUILD)/moved_macro.def
+	@sed -E '/^PINS /,/^END PINS/{0,/(\+ FIXED \( )([0-9]+)/s//\11\2/}' $< > $(SPARES_CHECKS_BUILD)/moved_pin.def
+	@for def in moved_macro moved_pin; do \
+	    if python3 scripts/check_outline.py $< $(SPARES_CHECKS_BUILD)/$$def.def > $(SPARES_CHECKS_BUILD)/$$def.log; then \
+	        echo "FAIL the outline check passed $$def.def"; exit 1; \
+	    else grep -m1 FAIL $(SPARES_CHECKS_BUILD)/$$def.log; echo "PASS the outline check fails on $$def.def"; fi; \
+	done
+
 SPARES_CHECK_LIST = compact-xcheck spares-scan-shift compact-check-floorplan spares-check-targets spares-check-banned spares-check-frozen \
-    recovery-check-frozen-fault spares-check spares-check-fault
+    spares-check-frozen-fault spares-check spares-check-fault
 
 spares-checks:
 	@mkdir -p $(SPARES_CHECKS_BUILD)
