@@ -30,22 +30,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
-# clk counts from u_lookup.u_cache.r_ctx[99]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
-# nearest the mean of all 30730 at SS, TT and FF: -0.1, +0.0 and +0.0 ps off means of 315.3, 228.6 and 180.8 ps.
+# clk counts from u_front.u_ingress.u_port.spare_data[34]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
+# nearest the mean of all 30735 at SS, TT and FF: -0.1, -0.1 and +0.0 ps off means of 291.6, 212.7 and 169.7 ps.
 # A gated one can lose its clock where scan_en holds the gate open. The top of a model of
 # the block adds these arrivals to the budgets instead.
-# reference clk SS early 290.53 late 339.87
-# reference clk TT early 211.30 late 245.95
-# reference clk FF early 167.40 late 194.21
-set core [list -clock clk -reference_pin [get_pins {u_lookup.u_cache.r_ctx[99]$_DFFE_PP_/CLK}]]
-# ring_clk counts from u_ring.shift[138]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
-# nearest the mean of all 451 at SS, TT and FF: -0.1, -0.5 and -0.7 ps off means of 200.9, 149.7 and 120.7 ps.
+# reference clk SS early 270.40 late 312.58
+# reference clk TT early 197.52 late 227.74
+# reference clk FF early 158.02 late 181.44
+set core [list -clock clk -reference_pin [get_pins {u_front.u_ingress.u_port.spare_data[34]$_DFFE_PP_/CLK}]]
+# ring_clk counts from u_ring.shift[126]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
+# nearest the mean of all 451 at SS, TT and FF: -0.1, +0.1 and +0.0 ps off means of 184.8, 138.6 and 112.7 ps.
 # A gated one can lose its clock where scan_en holds the gate open. The top of a model of
 # the block adds these arrivals to the budgets instead.
-# reference ring_clk SS early 186.38 late 215.32
-# reference ring_clk TT early 138.81 late 159.49
-# reference ring_clk FF early 111.99 late 128.14
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.shift[138]$_DFFE_PP_/CLK}]]
+# reference ring_clk SS early 171.57 late 197.83
+# reference ring_clk TT early 129.03 late 148.32
+# reference ring_clk FF early 105.05 late 120.34
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.shift[126]$_DFFE_PP_/CLK}]]
 
 # Request stream
 set request_in [get_ports {req_tvalid req_tdata[*] req_tlast}]

@@ -30,22 +30,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
-# clk counts from u_front.u_ingress.packet_key[101]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
-# nearest the mean of the 12148 without a clock gate at SS, TT and FF: +0.1, -0.1 and +0.1 ps off means of 309.7, 225.3 and 178.7 ps.
+# clk counts from u_lookup.u_retry.u_hold.words[1][199]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
+# nearest the mean of the 12153 without a clock gate at SS, TT and FF: +0.2, -0.2 and -0.1 ps off means of 287.2, 209.8 and 167.5 ps.
 # A gated one can lose its clock where scan_en holds the gate open. The top of a model of
 # the block adds these arrivals to the budgets instead.
-# reference clk SS early 286.08 late 333.52
-# reference clk TT early 208.54 late 241.97
-# reference clk FF early 165.86 late 191.79
-set core [list -clock clk -reference_pin [get_pins {u_front.u_ingress.packet_key[101]$_DFFE_PP_/CLK}]]
-# ring_clk counts from u_ring.shift[200]$_DFFE_PP_/CLK, the register without a clock gate whose clock arrives
-# nearest the mean of the 235 without a clock gate at SS, TT and FF: +0.1, +0.0 and +0.0 ps off means of 201.9, 149.2 and 119.4 ps.
+# reference clk SS early 266.16 late 308.61
+# reference clk TT early 194.53 late 224.66
+# reference clk FF early 155.72 late 179.10
+set core [list -clock clk -reference_pin [get_pins {u_lookup.u_retry.u_hold.words[1][199]$_DFFE_PP_/CLK}]]
+# ring_clk counts from u_ring.u_refresh_sync.stage1$_DFF_P_/CLK, the register without a clock gate whose clock arrives
+# nearest the mean of the 235 without a clock gate at SS, TT and FF: +0.0, +0.0 and +0.0 ps off means of 184.3, 138.0 and 111.7 ps.
 # A gated one can lose its clock where scan_en holds the gate open. The top of a model of
 # the block adds these arrivals to the budgets instead.
-# reference ring_clk SS early 187.12 late 216.74
-# reference ring_clk TT early 138.69 late 159.66
-# reference ring_clk FF early 111.32 late 127.55
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.shift[200]$_DFFE_PP_/CLK}]]
+# reference ring_clk SS early 171.03 late 197.58
+# reference ring_clk TT early 128.22 late 147.64
+# reference ring_clk FF early 104.05 late 119.39
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.u_refresh_sync.stage1$_DFF_P_/CLK}]]
 
 # Ports of the core clock
 set core_in [get_ports {req_tvalid req_tdata[*] req_tlast cpl_tready
