@@ -700,9 +700,9 @@ It was done after those trials had run and before the first routed build.
      - Sites in the channel between the staging SRAM banks are 25.9 um from the nearest spare,
        against the 20 um first planned.
      - minor
-     - Release 1.3's plan stated 26 um there. On release 1.4's larger die, squares with a fifth of
-       their area in rows get a module, every site lies within 17.7 um, and the check holds the
-       20 um bound.
+     - Release 1.3's plan stated 26 um there. On the larger die of releases 1.4 and 1.5, squares
+       with a fifth of their area in rows get a module, every site lies within 17.9 um, and the
+       check holds the 20 um bound.
      - ``make spares-check``
      - Closed
    * - P9

@@ -748,7 +748,9 @@ Release 1.4
 
 Release 1.4 (``kvu_engine-spares``) has the ports, pin edges and pin order, clocks, budgets and
 scan chains of the compact engine, and a larger outline that its mended netlist's cells call for
-at 52% starting utilization. Its abstract is views/spares/kvu_engine.lef, with timing models and
+at 52% starting utilization. Release 1.5 keeps this outline, and the pins of its abstract are
+those of release 1.4, so a top built on release 1.4's abstract takes it in place; its timing
+models and hand-off SDC are new. Its abstract is views/spares/kvu_engine.lef, with timing models and
 hand-off SDC beside it, written by ``make views VIEW_DB=build/spares/flow/final.odb
 VIEW_NAME=kvu_engine_spares VIEW_UNGATED_MEAN=shift``. A top built on release 1.1's abstract must
 be placed again, since every pin moves.

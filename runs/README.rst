@@ -73,9 +73,13 @@ run 2                07528c4, PASS
                      with ``--release``,
                      a68f7a6, FAIL (die
                      goal, pending)
+``release-1.5.rst``  release 1.5, whole   +60.3     0         +6.1        0            0      36,906
+                     with ``--record``,
+                     32e2663, OPEN (die
+                     goal, pending)
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
-The rows of releases 1.3 and 1.4 take their area from sign-off's cell and SRAM area.
+The rows of releases 1.3 to 1.5 take their area from sign-off's cell and SRAM area.
 
 Run A has 134,059 instances after the tree and run B 134,036 (SRAMs and taps aside). Run A's
 detailed route counted no violation, and the final check of the router listed one end-of-line marker
@@ -94,6 +98,6 @@ recorded.
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen as of commit c6cee0d, which both whole sign-off runs used; release
-1.4's mends (commit 4c3875a) changed it since. An RTL change needs a reason from a report, a review
+Release 1.0's RTL was frozen as of commit c6cee0d, which both whole sign-off runs used; the mends
+of release 1.4 (commit 4c3875a) and release 1.5 (commit e60ff0f) changed it since. An RTL change needs a reason from a report, a review
 finding or a failing test.

@@ -80,17 +80,17 @@ kvu_engine-spares,bench_header_read_latency_cycles,9
 kvu_engine-spares,bench_lookups_per_kcycle,1000
 kvu_engine-spares,bench_mixed_lookups_per_kcycle,530.4
 kvu_engine-spares,bench_mixed_updates_per_kcycle,60.8
-kvu_engine-spares,bench_updates_per_kcycle,135.5
-kvu_engine-spares,cell_area_um2,20203.1
+kvu_engine-spares,bench_updates_per_kcycle,134.7
+kvu_engine-spares,cell_area_um2,20252.3
 kvu_engine-spares,core_area_um2,50761.7
 kvu_engine-spares,die_area_um2,51760.2
 kvu_engine-spares,excepted_endpoints,892
 kvu_engine-spares,exceptions,18
-kvu_engine-spares,hold_slack_ns,0.006119
+kvu_engine-spares,hold_slack_ns,0.006102
 kvu_engine-spares,max_delays_ns,11.25
 kvu_engine-spares,period_ns,1.25
-kvu_engine-spares,power_mw,96.0896
-kvu_engine-spares,setup_slack_ns,0.078779
-kvu_engine-spares,synth_cells,96764
-kvu_engine-spares,timed_endpoints,130336
-kvu_engine-spares,wire_length_um,1.30117e+06
+kvu_engine-spares,power_mw,96.5665
+kvu_engine-spares,setup_slack_ns,0.060277
+kvu_engine-spares,synth_cells,96985
+kvu_engine-spares,timed_endpoints,130356
+kvu_engine-spares,wire_length_um,1.27465e+06

@@ -14,6 +14,23 @@ by `make compact-pictures`; its routed layout is `doc/images/kvu_engine_compact_
 Release 1.0's placement is `doc/images/kvu_engine_placed.png`, and release 1.2's routed layout, on the same
 placement, `doc/images/kvu_engine_recovery_routed.png` (`make recovery-pictures`).
 
+**Release 1.5** (`runs/release-1.5.rst`) mends a livelock of fills to one cache set that release
+1.4 left open. A line filled for an entry now stays held through the entry's own second fill beat,
+and entries waiting to reissue are picked with the holders of a fresh line first and round-robin
+within each group. Two new testbench runs (`set_stale`, `set_batches`) fail on release 1.4's RTL
+and pass after the mend, on the compact RTL and release 1.0's alike. The sign-off feed points are
+now written from the grid stage of the die (`make compact-sources-update`), and the feed-point
+check passes. The mended netlist is laid out on release 1.4's outline, 278.640 x 185.760 um
+(51,760 um2), whose pins are unchanged. **Release 1.5 is not signed off**, because the die misses
+the compact engine's goal of at most 49,000 um2, which stays pending in sign-off
+(`signoff/pending`); the limit of 54,196 um2 is met. A clone of commit 32e2663 with an empty build
+folder rebuilt the layout (`final.def` 464c7ff0ea9a6030c2ab317c038c56f3) and views byte for byte,
+passed the feed-point check and all nine own checks, and ended `make signoff SIGNOFF_ARGS=--record`
+with `SIGNOFF OPEN kvu_engine-spares (not signed off): 29 passed; open: goals` (antenna, levels,
+faults and record not applicable), the pending die goal being the only item not passed. Its
+routed layout is `doc/images/kvu_engine_spares_routed.png` and its spare map
+`doc/images/kvu_engine_spares_map.png`.
+
 **Release 1.4** (`runs/release-1.4.rst`) mends five faults seen at the ports: a request accepted
 just before `req_tready` fell for a ring load ran partly under the new configuration, a DELETE could
 wait as long as a stream of other DELETEs lasted, fills to six or more busy buckets of one cache set
@@ -92,8 +109,37 @@ Release 1.1 leaves their RTL in `rtl/`, their scripts in `flow/` and `eco/` and 
 The specification is `doc/interface.rst` (ports and behaviour) and `doc/plan.rst` (design,
 floorplan, clocking, sizes, and the compact engine). `doc/design_review.rst` keeps the review
 tables, and `doc/integration.rst` the notes for the chip that instantiates the block. The compact
-RTL (`compact/files.f`) is that of release 1.4 (commit 4c3875a); release 1.0's RTL under `rtl/`
+RTL (`compact/files.f`) is that of release 1.5 (commit e60ff0f); release 1.0's RTL under `rtl/`
 carries the same mends and is no longer delivered.
+
+## Release 1.5 against release 1.4
+
+Both columns are sign-off figures: release 1.4 from its recording run (final.def
+264e557bf399b3a52e6789f7e7a8e344), release 1.5 from the recording run of commit 32e2663 (final.def
+464c7ff0ea9a6030c2ab317c038c56f3, `runs/release-1.5.rst`). The RTL differs by the mend of the
+fills to one set.
+
+| Figure | Release 1.4 | Release 1.5 | Target |
+|---|---|---|---|
+| testbench runs (design's / own second bench) | 12 / 5 | 12 / 7, all passing on both RTLs | the new runs fail before the mend and pass after: met |
+| fills to one set (`set_stale`, `set_batches`) | 440 GETs left open; a batch left open | every GET and batch completes | every request completes: met |
+| updates per kcycle at 32 / 48 entries | 135.5 / 146.1 | 134.7 / 146.3 | at least 125 from 32 to 48: met |
+| lookups per kcycle, header read of a hit | 1000.0, 9 cycles | 1000.0, 9 cycles | 1000 and 9: met |
+| standard-cell area at synthesis / registers | 15,783 um2 / 31,181 | 15,802 um2 / 31,186 | |
+| starting utilization outside macros, halos and keep-out | 52.1% | 52.1% (own floorplan check) | 52%, within 2 points: met |
+| die | 278.640 x 185.760 um, 51,760 um2 | the same | at most 49,000 um2: missed (pending); at most 54,196 um2: met |
+| feed points | release 1.1's, own check failing | the grid stage's for this die, own check passing | equal to the grid's: met |
+| static IR drop, VDD / VSS | 1.17% / 0.97% (release 1.1's bumps) | 1.16% / 1.29% | within 2.5%: met |
+| hold (FF, both modes) | +6.12 ps | +6.10 ps | at least +5 ps: met |
+| setup at SS | +78.8 ps | +60.3 ps | at least +45 ps: met |
+| power on the workload run (TT) | 96.09 mW | 96.57 mW | below 95.68 mW: missed |
+| clock power | 5.95 mW | 6.50 mW | |
+| placed instances / cell area | 120,553 / 20,203 um2 | 119,819 / 20,252 um2 | |
+| wire length | 1.301 m | 1.275 m | |
+| port skew (sign-off; own check at SS, FF) | 26.9 ps; 27.3, 13.7 ps | 22.6 ps; 17.3, 22.0 ps | own check within 30 ps: met |
+| spare modules / cells | 228 / 3,192 | 228 / 3,192 (every row point within 17.9 um) | bound 20 um: met |
+| mutants, overall / control | 96.7% / 85.0% | 96.7% / 85.0% (survivors 1, 91, 105, 108) | 85% / 70%: met |
+| coverage, lines / branches | 99.85% / 99.67% | 99.85% / 99.67% | 90%: met |
 
 ## Release 1.4 against release 1.3
 
@@ -356,6 +402,30 @@ Open in release 1.4:
   specification sets no bar.
 - In `load_edge` only GETs and DELETEs ran on the new table before the mends; the PUTs accepted at
   the same edges ran correctly, and the run keeps them.
+
+Closed in release 1.5: the livelock of fills to one cache set, with two testbench runs that fail
+on release 1.4's RTL and pass after the mend on both RTLs (commit e60ff0f), and longer runs of both
+(`runs/release-1.5.rst`); the update rate from 32 to 48 entries (134.7 to 146.5 per kcycle); feed
+points written from the grid stage of the die, with the feed-point check passing; the layout of
+the mended netlist on release 1.4's outline with its views (`views/spares`, under `rebuilt`),
+spare list and map, routed picture, worst paths and IR drop (`runs/spares_paths.txt`,
+`runs/spares_ir.txt`), and every own check passing; the recording run of commit 32e2663, open
+only on the pending die goal.
+
+Open in release 1.5:
+
+- The die is 51,760 um2 against the compact engine's goal of at most 49,000 um2, as in release
+  1.4. The goal is pending in sign-off (`signoff/pending`), so sign-off ends SIGNOFF OPEN, a run
+  with `--release` fails on it, and the release is not signed off.
+- Power on the workload run is 96.57 mW against release 1.3's target of below 95.68 mW (release
+  1.4: 96.09 mW). Clock power rose by 0.55 mW with the new clock tree; no attempt at lower power
+  was made.
+- The compact database's own route stage (`make compact`, release 1.1's flow) stops at global
+  route on the mended netlist with two gcells two tracks over. No release delivers that database;
+  the layout with spare cells starts from its placement, which is checked.
+- Four mutants of sign-off's list (1, 91, 105, 108) survive the bench, as in release 1.4. The
+  retry queue's handover pick still takes the lowest-numbered pending entry; it was left as it is,
+  and no testbench run stalled on it.
 
 Known weaknesses of release 1.0: the size stays about 2.5 times the planned 50,000 instances at the
 smallest sizing parameter, the lookup rate meets its bar with no margin, 3,851 scan hops join flops
