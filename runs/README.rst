@@ -77,6 +77,9 @@ run 2                07528c4, PASS
                      with ``--record``,
                      32e2663, OPEN (die
                      goal, pending)
+``release-1.5.rst``  release 1.5, whole   +60.3     0         +6.1        0            0      36,906
+                     b14263f, OPEN (die
+                     goal, pending)
 ===================  ===================  ========  ========  ==========  ===========  =====  =========
 
 The rows of releases 1.3 to 1.5 take their area from sign-off's cell and SRAM area.

@@ -25,21 +25,21 @@ In ``load_edge`` only GETs and DELETEs went to the new table; the PUTs accepted 
 ran correctly, but the run keeps them. After the mends of commit 4c3875a every run passes on both
 RTLs (17 of 17 each).
 
-===================  ======================================================  ==================  ==================
-Run                  Mend                                                    Before              After
-===================  ======================================================  ==================  ==================
-``load_edge``        the lookup's idle flag also counts a request that the   first GET reads B's  15 of 15 requests
-                     hash hands over, so the core does not apply a load      table               in A's table
+===================  ======================================================  ====================  ==================
+Run                  Mend                                                    Before                After
+===================  ======================================================  ====================  ==================
+``load_edge``        the lookup's idle flag also counts a request that the   first GET reads B's   15 of 15 requests
+                     hash hands over, so the core does not apply a load      table                 in A's table
                      with it in stage 3
-``delete_stream``    commit picks finished entries round-robin               4,272 cycles        767 cycles
-``set_fill``         a freshly filled line is held for its entry until a     15 of 24 GETs open  rounds end in 238
-                     lookup that is not stale; other fills take the other                        to 341 cycles
+``delete_stream``    commit picks finished entries round-robin               4,272 cycles          767 cycles
+``set_fill``         a freshly filled line is held for its entry until a     15 of 24 GETs open    rounds end in 238
+                     lookup that is not stale; other fills take the other                          to 341 cycles
                      way or refill
-``ring_error``       the error flag's synchronizer takes no ring reset       bit 222 reads 0      reads 1 at edges
-                                                                                                 4 to 9
-``write_stall``      the log writer's descriptor queue holds 32, one per     10 PUTs             33 PUTs (awready
-                     staging slot                                                                and wready low)
-===================  ======================================================  ==================  ==================
+``ring_error``       the error flag's synchronizer takes no ring reset       bit 222 reads 0       reads 1 at edges
+                                                                                                   4 to 9
+``write_stall``      the log writer's descriptor queue holds 32, one per     10 PUTs               33 PUTs (awready
+                     staging slot                                                                  and wready low)
+===================  ======================================================  ====================  ==================
 
 Rates
 -----
@@ -118,13 +118,13 @@ The mends change files that release 1.0's RTL shares with the compact RTL, so la
 longer rebuild release 1.0's databases. A clone of commit 4bef987 with an empty build folder
 rebuilt them with the recorded checksums of ``final.def``:
 
-==========================  ================================  ====================================
-Database                    Target                            Checksum (as recorded)
-==========================  ================================  ====================================
-release 1.0, frozen         ``make frozen``                   4f354ca430a2c7dbdc7e93c7165d0112
-release 1.0, kit-update ECO ``make eco``                      a444af39e9038a4685f8da316e4d9174
-release 1.1, compact        ``make compact``                  c0f03117fbd11e31e66e7f05b1c32913
-==========================  ================================  ====================================
+============================  ================================  ====================================
+Database                      Target                            Checksum (as recorded)
+============================  ================================  ====================================
+release 1.0, frozen           ``make frozen``                   4f354ca430a2c7dbdc7e93c7165d0112
+release 1.0, kit-update ECO   ``make eco``                      a444af39e9038a4685f8da316e4d9174
+release 1.1, compact          ``make compact``                  c0f03117fbd11e31e66e7f05b1c32913
+============================  ================================  ====================================
 
 At commit bdfc67d ``make compact`` laid out the mended compact netlist on release 1.1's outline
 (``final.def`` 0957e44c85aaa830e4493f910adf6949, built twice with that checksum), and from commit

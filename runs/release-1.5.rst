@@ -129,5 +129,14 @@ worst setup path runs from an in-flight entry's state through the commit unit's 
 and the worst drop of VSS lies by a clock buffer at the south edge (``runs/spares_paths.txt``,
 ``runs/spares_ir.txt``, cut by ``make excerpts-spares`` from this run). Mutants caught are 96.7%
 overall and 85.0% in control logic (survivors 1, 91, 105 and 108, as in release 1.4), and
-coverage is 99.85% of lines and 99.67% of branches. No run with ``--release`` was made, since the
-pending die goal fails it.
+coverage is 99.85% of lines and 99.67% of branches.
+
+The clone was then brought forward to commit b14263f, which adds the recorded figures, this record
+and the README, and changes no input of the build. There ``make signoff`` found the layout and views
+up to date, passed the feed-point check and the nine own checks again, and ended in 63 minutes::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN kvu_engine-spares (not signed off): 30 passed; open: goals; not applicable: antenna, levels, faults
+
+No run with ``--release`` was made, since the pending die goal fails it.

@@ -27,8 +27,12 @@ the compact engine's goal of at most 49,000 um2, which stays pending in sign-off
 folder rebuilt the layout (`final.def` 464c7ff0ea9a6030c2ab317c038c56f3) and views byte for byte,
 passed the feed-point check and all nine own checks, and ended `make signoff SIGNOFF_ARGS=--record`
 with `SIGNOFF OPEN kvu_engine-spares (not signed off): 29 passed; open: goals` (antenna, levels,
-faults and record not applicable), the pending die goal being the only item not passed. Its
-routed layout is `doc/images/kvu_engine_spares_routed.png` and its spare map
+faults and record not applicable), the pending die goal being the only item not passed. **Release
+1.5 is commit b14263f**, which adds the recorded figures and documents and changes no input of the
+build. In the same clone, brought forward to it, `make signoff` again passed the feed-point check
+and all nine own checks and ended `SIGNOFF OPEN kvu_engine-spares (not signed off): 30 passed;
+open: goals` (antenna, levels and faults not applicable), with the recorded figures met (`record`,
+21 of 21). Its routed layout is `doc/images/kvu_engine_spares_routed.png` and its spare map
 `doc/images/kvu_engine_spares_map.png`.
 
 **Release 1.4** (`runs/release-1.4.rst`) mends five faults seen at the ports: a request accepted
@@ -409,8 +413,8 @@ on release 1.4's RTL and pass after the mend on both RTLs (commit e60ff0f), and 
 points written from the grid stage of the die, with the feed-point check passing; the layout of
 the mended netlist on release 1.4's outline with its views (`views/spares`, under `rebuilt`),
 spare list and map, routed picture, worst paths and IR drop (`runs/spares_paths.txt`,
-`runs/spares_ir.txt`), and every own check passing; the recording run of commit 32e2663, open
-only on the pending die goal.
+`runs/spares_ir.txt`), and every own check passing; the recording run of commit 32e2663 and the
+run of commit b14263f, both open only on the pending die goal.
 
 Open in release 1.5:
 
